@@ -920,8 +920,9 @@ control logic fills the northwest, next to the SPI, test and control pads.
 A macro in R0 has its pins on its bottom edge and a macro in MX on its top edge, so every macro keeps R0 or
 MX and turns its pins towards its logic.
 Macros that meet the core edge sit flush with it.
-Facing pin edges keep a channel of at least 40 um, and the channels carry soft placement blockages so
-that the placer leaves them to routing.
+Facing pin edges keep a channel of at least 40 um.
+The floorplan marks the channels with soft placement blockages, which are removed again for the fenced
+placement because the global placer counts them as fixed area inside every fence.
 Macros placed back to back or side by side are 7.56 um apart, with a hard blockage between them.
 Every macro keeps a 2 um halo free of rows.
 Signals route on Metal2 to TopMetal1, and TopMetal2 carries only the supplies.
@@ -971,6 +972,14 @@ At the outline below that height is 971.64 um.
 
 The tap banks are 784.48 um wide and cover the east 53% of the core, so the lanes and the delay lines
 spread west of them, with the delay line of each antenna beside its two lanes.
+
+A bank leaves only TopMetal1 and part of Metal4 free for vertical wires over it, so a net whose cells
+lie on both sides of a bank runs round its west end.
+Each lane pair, with its delay line, lane control and bank ports, is therefore held by a placement fence
+in the strip between the pin channels of its two banks, reaching west to the core edge, where a lane
+pair fills 54.2% of it.
+The fences are inclusive for the detailed placer, and every clock, repair and hold buffer joins the
+fence that it stands in.
 
 Outline
 ~~~~~~~

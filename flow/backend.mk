@@ -38,3 +38,41 @@ do-gds:
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $(FINAL_RESULTS))/metal_fill.gds \
 	  -rd no_activ $(abspath $(FINAL_RESULTS))/streamed.gds
 	$(PYTHON_EXE) flow/fill.py $(FINAL_RESULTS)/metal_fill.gds $(FINAL_GDS) demod_chip
+
+# hand-off views beside the GDS: netlist and SPEF from the finishing stage, LEF, Liberty and SDC here
+HANDOFF_VIEWS := $(FINAL_RESULTS)/demod_chip.lef $(FINAL_RESULTS)/demod_chip_slow.lib $(FINAL_RESULTS)/demod_chip_fast.lib
+
+.PHONY: views
+views: finish
+	@$(STAGE) views --inputs $(call STAMP,finish) flow/handoff.tcl $(STAGE_COMMON) constraints/demod_chip_func.sdc \
+	  --outputs $(HANDOFF_VIEWS) -- bash -c "HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl && \
+	  HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl"
+	mkdir -p $(FINAL_RESULTS)/constraints
+	cp constraints/demod_chip_*.sdc $(FINAL_RESULTS)/constraints/
+
+# the sign-off run and the project's own scripts on the final layout
+SIGNOFF_OUT ?= build/signoff/demod_chip
+FINAL_CHECKS := CHECK_DB=$(FLOW_BUILD)/db/final.odb CHECK_INPUT=$(FLOW_BUILD)/db/final.odb \
+  CHECK_SPEF=$(FINAL_RESULTS)/final.spef
+
+.PHONY: signoff signoff-command scan-sim-final
+signoff-command: gds
+	@test -f $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: not signed off, see $(SIGNOFF_OUT)/report.json"; exit 1; }
+
+scan-sim-final: finish
+	python3 scripts/scan_shift_sim.py --db $(FLOW_BUILD)/db/final.odb --chains $(FLOW_BUILD)/reports/scan_chains.json \
+	  --work build/scan/final
+
+signoff:
+	@scripts/ci_steps.sh \
+	  layout "$(MAKE) --no-print-directory gds views" \
+	  signoff "$(MAKE) --no-print-directory signoff-command" \
+	  scan-sim "$(MAKE) --no-print-directory scan-sim-final" \
+	  ir-shift "$(MAKE) --no-print-directory check-ir-shift" \
+	  clocks "$(FINAL_CHECKS) $(MAKE) --no-print-directory check-clocks" \
+	  tm2 "$(MAKE) --no-print-directory check-tm2 CHECK_TM2_LAYOUT=$(FINAL_GDS)" \
+	  hold-buffers "$(FINAL_CHECKS) $(MAKE) --no-print-directory check-hold-buffers" \
+	  utilization "$(MAKE) --no-print-directory check-utilization" \
+	  reset-x "$(MAKE) --no-print-directory check-reset-x"

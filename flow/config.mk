@@ -41,7 +41,11 @@ export SYNTH_HIERARCHICAL = 0
 
 # slang names each instance's module after its path, so the units are kept by those names
 UNITS = crt fe eq ds pl of rf mbist
-export SYNTH_KEEP_MODULES = demod_core$$demod_chip.u_core $(foreach unit,$(UNITS),$(unit)_top$$demod_chip.u_core.u_$(unit))
+# the equalizer's lanes and delay lines are kept too, so that placement can hold each lane pair
+# beside its tap banks by name
+export SYNTH_KEEP_MODULES = demod_core$$demod_chip.u_core $(foreach unit,$(UNITS),$(unit)_top$$demod_chip.u_core.u_$(unit)) \
+  $(foreach lane,0 1 2 3,eq_lane$$demod_chip.u_core.u_eq.u_lane_$(lane)) \
+  $(foreach line,a b,eq_delay_line$$demod_chip.u_core.u_eq.u_line_$(line))
 
 # ABC takes input pads for buffers unless they are excluded
 export DONT_USE_CELLS += \

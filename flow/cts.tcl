@@ -50,6 +50,7 @@ foreach {group root} [lrange $::clock_root_nets 0 7] {
 
 # the trunk cells keep their places; the tree builder skips a net driven by a buffer that a repair
 # inserted, so they are marked as placed by hand
+join_fences
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
@@ -131,7 +132,7 @@ foreach {group root} $::clock_root_nets {
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_near_[string tolower $group] -net_name clock_near_[string tolower $group]
+      -buffer_name clock_near_[string tolower $group] -net_name clock_near_net_[string tolower $group]
     puts "clock slew: [llength $pins] sinks of [$net getName] get a buffer at ([format %.1f $x], [format %.1f $y])"
   }
 }
@@ -157,7 +158,7 @@ foreach {group root} [lrange $::clock_root_nets 0 7] {
     lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
     insert_buffer -net [$tap getName] -buffer_cell $trunk_cell \
       -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu - $row_height}]] \
-      -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_[string tolower $group]
+      -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_net_[string tolower $group]
     estimate_parasitics -placement
     sta::find_timing_cmd 1
     set mean [group_mean $root]
@@ -165,12 +166,14 @@ foreach {group root} [lrange $::clock_root_nets 0 7] {
   }
 }
 
+join_fences
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_clock_tree_before_repair.txt
 
 # repair at both corners
 repair_design
+join_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -179,6 +182,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
+join_fences
 detailed_placement
 check_placement -verbose
 

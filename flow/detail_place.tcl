@@ -10,8 +10,12 @@ foreach {layer adjustment} $layer_adjustments {
 # slew, capacitance and fanout before legalizing
 estimate_parasitics -placement
 repair_design
+
+# setup, since the placer was not timing driven and repair_design strings buf_1 cells on wide nets
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 global_connect
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file normalize $report_dir/check_placement.json]

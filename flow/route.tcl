@@ -93,6 +93,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose

@@ -3,10 +3,10 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_JOBS ?= 4
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x checks-selftest
+.PHONY: checks check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift checks-selftest
 
 checks:
-	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift
 
 check-clocks:
 	CHECK_JOBS=$(CHECKS_JOBS) $(CHECKS_OPENROAD) scripts/check_clocks.tcl
@@ -23,6 +23,13 @@ check-utilization:
 check-reset-x:
 	scripts/check_reset_x.sh
 
+# static IR drop of the shift workload, from a shift simulation of the final netlist
+IR_SHIFT_SIM := build/checks/ir_shift/scan
+check-ir-shift:
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --db $(FLOW_BUILD)/db/final.odb \
+	  --chains $(FLOW_BUILD)/reports/scan_chains.json --work $(IR_SHIFT_SIM)
+	IR_VCD=$(IR_SHIFT_SIM)/shift.vcd openroad -no_init -no_splash -threads 4 -exit scripts/check_ir_shift.tcl
+
 # every check fails once on a bad input of its own
 checks-selftest:
 	@failed=""; \
@@ -31,5 +38,6 @@ checks-selftest:
 	tests/checks/check_hold_buffers_selftest.sh || failed="$$failed hold-buffers"; \
 	$(CHECKS_PYTHON) scripts/check_utilization.py --selftest || failed="$$failed utilization"; \
 	scripts/check_reset_x.sh --selftest || failed="$$failed reset-x"; \
+	IR_VCD=$(IR_SHIFT_SIM)/shift.vcd tests/checks/check_ir_shift_selftest.sh || failed="$$failed ir-shift"; \
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
 	echo "PASS checks-selftest"

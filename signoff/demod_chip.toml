@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/demod_chip/1_synth.v"
 odb = "build/flow/db/final.odb"
-gds = "build/flow/results/final.gds"
+gds = "build/flow/results/demod_chip/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -33,6 +33,13 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# functional peak: both antennas, 16 codes, tap update and both loops running; the supplies are fed at
+# their pads' pins
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
 
 # modes, with func first as the main mode
 [[mode]]
