@@ -42,9 +42,9 @@ the 12 outputs.
 No pad is bidirectional, and no output is ever put into a high-impedance state.
 The pad order on each edge is given in the specification, section Pads and floorplan.
 
-The die is 2,207.52 um square by the estimate in the specification, section Pads and floorplan, until the
-outline is fixed at RTL freeze.
-Bond pads are 70 um square at a pitch of 82.5 um on the north, east and south edges, and 92.2 um on the
+The die is 2,268.00 um square and the core 1,542.24 um square, as fixed at RTL freeze (specification,
+section Pads and floorplan).
+Bond pads are 70 um square at a pitch of 85.7 um on the north, east and south edges, and 95.75 um on the
 west edge.
 
 The functional peak is estimated at 70 mW, about 58 mA from VDD at 1.2 V, and shift at 10 to 15 mW.

@@ -1022,8 +1022,25 @@ At 6,500 flops that adds about 0.1 mm2, which raises the utilization to about 57
 and the hold buffers (estimate).
 
 The outline is fixed at RTL freeze, from the synthesized area of the frozen RTL.
-Until then the floorplan derives it from each synthesis, and no synthesis of the full RTL has been through
-the floorplan yet, so the figures above rest on the estimate.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area, buffers included
+     - 0.698 mm2
+   * - Macro area
+     - 0.548 mm2
+   * - Starting utilization
+     - 52.4%
+   * - Core side
+     - 1,542.24 um
+   * - Die side
+     - 2,268.00 um
+
+The bond pads then stand at a pitch of 85.7 um on the north, east and south edges, and 95.75 um on the
+west edge.
 
 Power grid
 ----------

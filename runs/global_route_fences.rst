@@ -94,3 +94,19 @@ Fence run 2 added the lane control and bank ports to the lane fences and put the
 the southeast corner, behind bank 0, where the antenna pads are.
 That fence's only mouth lies between bank 0 and input chip buffer B, and the global route overflowed
 3,010 tracks round it, so the front end's fence was dropped again.
+
+Fence run 3 reached the core edge with the lane fences (54.2% full) and left the front end unfenced.
+It routed globally without overflow in 3 min 41 s, but its timing at global route was far off: setup
+-6.784 ns before repair and -4.572 ns after, hold -2.013 ns before and -1.060 ns after.
+The clock tree of G0 reached 6.07 ns at the slow corner (2.74 ns of skew), where the clock tree stage had
+estimated 3.06 ns.
+Its slowest nets were branch nets with 2 or 3 sinks, driven from the corner behind bank 0 (for example
+from (1,437, 665) um, 1.35 ns of slew): the tree builder places branch buffers without regard to the
+macros, and the router takes their nets round the bank.
+
+A floorplan with bank 0 on the south edge and the input chip buffers stacked in the southwest corner,
+which leaves no corner behind a bank, was tried in placement only: the detailed placer found no place
+for a cell at a fence edge (DPL-0017, u_core/u_rf/_4205_, and with wider fences
+u_core/u_eq/u_sequencer.swap_done), and it was not pursued in the time left.
+Fence run 3 was therefore routed in detail with the timing gate off (``ROUTE_TIMING_GATE=off``), to reach
+a GDS and the sign-off in every mode; its results follow below.

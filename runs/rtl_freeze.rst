@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit d48d371, the last change under rtl/.
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and is
+recorded with it.
+
+The outline below was measured by the floorplan stage (``make floorplan``) on the flow synthesis of the
+frozen RTL with the lanes and delay lines kept as modules (commit 4f837e8), and the floorplan stage
+derives the same figures from every synthesis of this RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area, buffers included
+     - 698,134 um2
+   * - Logic cells (buffers and ties left out)
+     - 44,603, with 6,751 flops (668,395 um2)
+   * - Macro area, nine SRAMs
+     - 548,405 um2
+   * - Starting utilization
+     - 52.4% (target 52%)
+   * - Core outline
+     - 1,542.24 um square, from (362.88, 362.88) to (1,905.12, 1,905.12) um
+   * - Die outline
+     - 2,268.00 um square
+
+Floorplan log line:
+
+::
+
+   cells 698134 um2, macros 548405 um2, core 1542.24 um, die 2268.00 um, utilization 0.524
+
+The die is 60.48 um larger on each side than the estimate in the specification (2,207.52 um), because the
+synthesized cell area is 0.698 mm2 against the estimated 0.600 mm2.
+At the lowest allowed TAPS of 32 the design has 44,603 logic cells against the goal of about 32,000
+(first_synthesis.rst gives the breakdown by unit).
