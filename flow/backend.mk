@@ -7,14 +7,19 @@ VIEW_TECH_LEF = $(shell sed -n -E 's/^set orfs\(TECH_LEF\) \{(.*)\}$$/\1/p' $(FL
 VIEW_CELL_LEFS = $(shell sed -n -E 's/^set orfs\((SC_LEF|ADDITIONAL_LEFS)\) \{(.*)\}$$/\2/p' $(FLOW_VIEWS))
 BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl
 
-.PHONY: cts route eco finish gds do-gds
+.PHONY: cts global-route route eco finish gds do-gds
 
 cts: place
 	@$(STAGE) cts --inputs $(call STAMP,place) flow/cts.tcl $(BACKEND_COMMON) \
 	  --outputs $(FLOW_BUILD)/db/cts.odb -- $(OPENROAD) flow/cts.tcl
 
-route: cts
-	@$(STAGE) route --inputs $(call STAMP,cts) flow/route.tcl flow/congestion_picture.py $(BACKEND_COMMON) \
+global-route: cts
+	@$(STAGE) global_route --inputs $(call STAMP,cts) flow/global_route.tcl flow/congestion_picture.py \
+	  $(BACKEND_COMMON) --outputs $(FLOW_BUILD)/db/global_route.odb $(FLOW_BUILD)/db/route.guide \
+	  -- $(OPENROAD) flow/global_route.tcl
+
+route: global-route
+	@$(STAGE) route --inputs $(call STAMP,global_route) flow/route.tcl $(BACKEND_COMMON) \
 	  --outputs $(FLOW_BUILD)/db/route.odb $(FLOW_BUILD)/db/route.spef -- $(OPENROAD) flow/route.tcl
 
 eco: route

@@ -1,128 +1,12 @@
 source flow/load.tcl
 source flow/clock_network.tcl
 set ::clock_tree_built 1
-open_stage cts
+open_stage global_route
 
 set block [ord::get_db_block]
 set_dont_use $orfs(DONT_USE_CELLS)
-set ::clock_root_nets [clock_roots]
-
-# routing layers
-# Metal3 keeps 70% of its tracks here against 50% in placement, since the update read bus crosses the
-# west edge of the tap banks in Metal3 and Metal5, and at 50% that cut overflowed by 93 tracks.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# trunk guides from the clock tree stage
-# They are put back before the detailed route, so the trunk stays on Metal5 and TopMetal1 while the
-# tree below it uses every layer. The timing of this stage still sees the trunk on the layers of the
-# full global route, which overstates its delay.
-set trunk_names {}
-set trunk_guides {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_names [$net getName]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend trunk_guides [list $net [$guide getLayer] [$guide getViaLayer] \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
-  }
-}
-if {[llength $trunk_guides] == 0} {
-  error "the trunk nets [join $trunk_names] carry no guides from the clock tree stage"
-}
-
-proc restore_trunk_guides {} {
-  foreach name $::trunk_names {
-    set net [[ord::get_db_block] findNet $name]
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    assign_ndr -ndr clock_trunk -net $name
-  }
-  foreach entry $::trunk_guides {
-    lassign $entry net layer via_layer box
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] 0
-  }
-}
-
-# global route
-# overflow stops the stage with the congestion map and the database, before the detailed router
-proc save_congestion_picture {report_file picture_file} {
-  write_def $::db_dir/global_route.def
-  exec -ignorestderr $::env(PYTHON_EXE) flow/congestion_picture.py $::db_dir/global_route.def $report_file $picture_file \
-    --lef {*}$::orfs(TECH_LEF) {*}$::orfs(SC_LEF) {*}$::orfs(ADDITIONAL_LEFS)
-}
-
-proc report_global_route {name} {
-  set report_dir $::report_dir
-  report_slack $report_dir/${name}_timing.txt $name
-  report_clock_tree $report_dir/${name}_clock_tree.txt
-  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance fanout} -digits 3 > $report_dir/${name}_setup_paths.txt
-  report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance fanout} -digits 3 > $report_dir/${name}_hold_paths.txt
-}
-
-pin_access
-file delete -force $report_dir/route_congestion.rpt
-global_route -verbose -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
-
-set overflow 0
-if {[file exists $report_dir/route_congestion.rpt]} {
-  set congestion [open $report_dir/route_congestion.rpt]
-  set overflow [regexp -all {violation type} [read $congestion]]
-  close $congestion
-}
-if {$overflow > 0} {
-  save_congestion_picture $report_dir/route_congestion.rpt $report_dir/route_congestion.png
-  write_db $db_dir/global_route_overflow.odb
-  estimate_parasitics -global_routing
-  report_global_route global_route_overflow
-  error "global route left $overflow congested cells, see $report_dir/route_congestion.rpt"
-}
-write_db $db_dir/global_route.odb
-
-# repair on global route parasitics
-estimate_parasitics -global_routing
-report_slack $report_dir/global_route_timing_before_repair.txt global_route
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-check_placement -verbose
-
-# the ratio margin leaves room for the detailed router's detours
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
-report_global_route global_route
-
-# timing gate before detailed routing
-# ROUTE_TIMING_GATE=off routes a layout however far its timing is off, to reach a GDS and the sign-off
-set setup_floor -0.3
-set hold_floor -0.1
-set gate [expr {[info exists ::env(ROUTE_TIMING_GATE)] ? $::env(ROUTE_TIMING_GATE) : "on"}]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_slack [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
-                          [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
-
-# trunk guides back, after the last estimate, which they would upset
-restore_trunk_guides
-write_db $db_dir/global_route.odb
-write_guides $db_dir/route.guide
-
-if {$gate ne "off" && ($setup_slack < $setup_floor || $hold_slack < $hold_floor)} {
-  error [format "timing at global route is too far off to route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-}
+set ::clock_root_nets [clock_roots]
 
 # detailed route
 set route_arguments [list \
@@ -130,9 +14,13 @@ set route_arguments [list \
 detailed_route {*}$route_arguments
 set violations [drt::detailed_route_num_drvs]
 
-# antennas that remain after routing get diodes and a new route, three rounds at most
+# antennas that remain after routing get diodes and a new route
+# A round reroutes from the router's first passes, and on this layout the first round left 58 shorts
+# with the tap banks' Metal4 supply pins after 17 iterations, where the route before it was clean. The
+# rounds are therefore left off, and the remaining antenna violations stand as a listed miss.
+set antenna_rounds 0
 set round 0
-while {[check_antennas -report_file $report_dir/route_antennas.txt] && $round < 3} {
+while {[check_antennas -report_file $report_dir/route_antennas.txt] && $round < $antenna_rounds} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_route {*}$route_arguments
   set violations [drt::detailed_route_num_drvs]

@@ -110,3 +110,29 @@ for a cell at a fence edge (DPL-0017, u_core/u_rf/_4205_, and with wider fences
 u_core/u_eq/u_sequencer.swap_done), and it was not pursued in the time left.
 Fence run 3 was therefore routed in detail with the timing gate off (``ROUTE_TIMING_GATE=off``), to reach
 a GDS and the sign-off in every mode; its results follow below.
+
+Detailed route of fence run 3
+-----------------------------
+
+The detailed route of fence run 3 converged to no violation in 14 iterations (21 min on 8 threads).
+The first antenna round after it (diodes from repair_antennas, then the detailed router again) went from
+4,047 violations down to 48 to 100 and stayed there for 17 iterations and 50 minutes, with 45 shorts on
+Metal4 against the tap banks' VSS pins over banks 1 and 2 (for example net core_test_mode at
+(1,504.7, 1,104.9) um).
+That run was stopped, the global route was split into a stage of its own, and the detailed route was
+run again from the same global route with the antenna rounds left off:
+
+::
+
+   router violations 0
+   antenna violations 54, after 0 rounds of repair
+
+   stage route
+   setup slow wns   -4.689 ns  tns  -1850.423 ns
+   setup fast wns    1.787 ns  tns      0.000 ns
+   hold  slow wns   -0.066 ns  tns     -0.163 ns
+   hold  fast wns   -0.362 ns  tns     -2.188 ns
+
+The clock tree of G0 reaches 5.03 ns at the slow corner with 1.94 ns of skew, and G2 4.13 ns with
+1.16 ns, for the reason given above, so the setup misses come mostly from clock skew and the combiner.
+The ECO stage was run with ``ECO_REPAIR=off`` on this database, which passes it on unchanged.
