@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc constraints/demod_chip_func.sdc
 read_spef $result_dir/final.spef
 
-write_timing_model -corner $corner -library_name ${design}_$corner $result_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $result_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$design.lef
 }
