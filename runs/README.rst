@@ -54,3 +54,48 @@ The records below give the cause, the fix and the figures.
      - not run
      - 
      - clock_tree_first.rst
+   * - fence run 1, global route
+     - global route, stopped by the timing gate
+     - -2.386
+     - -78.1
+     - -0.324 (fast)
+     - 0
+     - not run
+     - 
+     - global_route_fences.rst
+   * - fence run 2, front end fenced
+     - global route
+     - 
+     - 
+     - 
+     - 3,010
+     - not run
+     - 
+     - global_route_fences.rst
+   * - fence run 3, global route
+     - global route
+     - -4.572
+     - -601.5
+     - -1.060 (fast)
+     - 0
+     - not run
+     - 
+     - global_route_fences.rst
+   * - fence run 3, detailed route
+     - detailed route, antenna rounds off
+     - -4.689
+     - -1,850.4
+     - -0.362 (fast)
+     - 0
+     - 0 router violations, 54 antenna
+     - 
+     - global_route_fences.rst
+   * - first sign-off
+     - GDS, make signoff
+     - -5.545
+     - -678.6
+     - -1.079 (shift)
+     - 0
+     - see record
+     - 
+     - signoff_first.rst

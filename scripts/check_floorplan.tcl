@@ -384,15 +384,17 @@ if {$min_routing_layer ne $target_min_layer} {
   lappend problems "min_routing_layer is $min_routing_layer, the specification's is $target_min_layer"
 }
 set tech [ord::get_db_tech]
-set lowest [[$tech findLayer $target_min_layer] getRoutingLevel]
 set highest [expr {$top_layer eq "" ? 0 : [[$tech findLayer $top_layer] getRoutingLevel]}]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getGeometry] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && ([$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest)} {
+  # pin access reaches down to Metal1, which the specification allows, so only the top is held
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} {
       lappend problems "[$net getName] has a wire on [$layer getName]"
       break
     }

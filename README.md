@@ -7,56 +7,68 @@ equalizer, descrambles and transforms each 256-chip block with a Walsh-Hadamard 
 16 selected codes as 8-bit soft symbols on a byte-wide port.
 The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74 pads.
 
-![placed chip](runs/pictures/placed_small.png)
+![routed chip](runs/pictures/routed_small.png)
 
 The chip is **not signed off**.
-The figures below come from commit `989f3dc` and the runs named in the table.
+The layout has been taken through every stage to a GDS with seal ring and fill, and `make signoff` has
+run on it once; its misses stand in signoff/pending.
+The figures below come from the runs named in the table (records under runs/).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Equalizer cycles per combined chip | at most 31.25 | 16 | `make signoff-function` (bench, `test=workload`) |
-| Bench runs | all pass | 12 of 12 | `make signoff-function` |
+| Bench runs, RTL | all pass | 12 of 12 | `make signoff-function` |
 | Coverage, lines and branches | 90% | 94.7%, 91.9% | `make signoff-function` |
 | Mutants caught, all and control draws | 85% and 70% | 86.7% and 80.0% | `make signoff-function` |
-| Cells | about 32,000 | 43,989 logic cells at TAPS 32 | `make synth`, runs/first_synthesis.rst |
-| Starting utilization | 52% | 52.3% | `make check-utilization` |
-| Scan chains | 8, within 5% | 843 to 844 flops, 4 lockup latches | `make place`, `make scan-sim` |
-| Setup WNS after placement, slow corner | -0.42 ns or better | +0.398 ns, ideal clocks | `make place`, runs/placement_first.rst |
-| Setup and hold after the clock tree, func | no negative slack | setup +0.333 ns slow, hold +0.048 ns fast | `make cts`, runs/clock_tree_first.rst |
-| Setup and hold, every mode and corner, extracted | no negative slack | not run: the global route did not converge | |
-| Clock insertion and skew, func | 3.5 ns, 0.6 ns | 3.28 ns, 0.49 ns at the slow corner, placement parasitics | `make cts`, runs/clock_tree_first.rst |
-| Clock insertion, shift and capture falling groups | 3.5 ns | 3.36 to 3.67 ns, open | `make check-clocks`, runs/clock_tree_first.rst |
-| Hold buffers | under 8% of cell area | 0.89% after the clock tree's hold repair | `make check-hold-buffers` on the clock-tree database |
-| Static IR drop | 1.6% at workload power | not run | |
-| DRC and LVS | clean | not run | |
+| Cells | about 32,000 | 44,603 logic cells at TAPS 32 | `make synth`, runs/rtl_freeze.rst |
+| Starting utilization | 52% | 52.4%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
+| Scan chains | 8, within 5% | 843 to 844 flops, 4 lockup latches | `make place` |
+| Scan shift through every chain, final netlist | passes | passes, 1,752 shift cycles | `make signoff`, runs/signoff_first.rst |
+| Setup WNS after placement, slow corner | -0.42 ns or better | -0.274 ns, ideal clocks | `make place`, runs/global_route_fences.rst |
+| Setup, every mode, extracted | no negative slack | -5.545 ns (func, slow) | `make signoff`, runs/signoff_first.rst |
+| Hold, every mode and corner, extracted | no negative slack | -0.272 ns func, -1.079 ns shift | `make signoff`, runs/signoff_first.rst |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | up to 5.030 ns and 2.057 ns (slow) | `make signoff` (check_clocks), runs/signoff_first.rst |
+| Hold buffers | under 8% of cell area | 3.25% | `make signoff` (check_hold_buffers) |
+| TopMetal2 wide spacing (TM2.bR) | no pair | 0 pairs | `make signoff` (check_tm2_spacing) |
+| Static IR drop, functional and shift workloads | 1.6% at workload power | see runs/signoff_first.rst | `make signoff` |
+| DRC and LVS | clean | see runs/signoff_first.rst | `make signoff` |
+| Detailed route | no violation | 0 router violations, 55 antenna nets | `make route`, runs/global_route_fences.rst |
 
 ## What is closed and what is open
 
 Closed: the specification, interface description and design review (doc/), the reference model and its
-cases (model/, tests/cases/), the full RTL at TAPS = 32 with unit benches (rtl/, tests/unit/), the
-top-level bench with twelve runs, constraints for the four modes (constraints/), and the flow from
-synthesis through detailed placement with scan insertion, its checks and the scan shift simulation.
+cases, the full RTL at TAPS = 32 with unit benches, the top-level bench with twelve runs, constraints for
+the four modes, and the flow from synthesis to GDS: scan insertion and stitching, floorplan with lane
+fences, clock tree, global and detailed routing, fill, seal ring, GDS streaming and hand-off views
+(`make views`). The RTL is frozen (runs/rtl_freeze.rst).
 
-Open: everything after the clock tree. The first global route of the full chip did not converge (one
-congested column at the mouth of the lanes' region), so routing, the GDS, extraction, the sign-off run in
-every mode, the IR-drop workloads and `make signoff` have not been run. The falling shift groups miss the
-insertion limit by up to 0.17 ns on the first tree. The chip is about 37% over the 32,000-cell goal at the
-lowest allowed TAPS (runs/first_synthesis.rst), and the RTL is not frozen yet.
+Open: timing closure. The layout was routed with its timing still off (`ROUTE_TIMING_GATE=off`), because
+two floorplan faults remain. The clock tree builder places branch buffers without regard to the tap
+banks, so branch nets of groups G0 and G2 route round bank 0 and the tree reaches 5.03 ns with 2.06 ns of
+skew. The combiner sums the lanes of both fences in one cycle, and misses setup by up to 5.5 ns. The
+datapath reset tree misses recovery by up to 5.2 ns, and 55 nets break the antenna rule since the
+antenna rounds after detailed routing are left off. Every miss is listed in signoff/pending with its
+figure, and runs/signoff_first.rst gives the causes and the next steps. The chip is about 39% over the
+32,000-cell goal at the lowest allowed TAPS.
 
 ## Building and testing
 
 The tools are those installed on the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
 with read_slang, Verilator, Icarus, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`), Python 3 with NumPy, and the
 sign-off command `signoff`, which is the project's sign-off.
+The static IR drop of the shift workload is measured by scripts/check_ir_shift.tcl, since the command's
+power check takes its activity only from a bench run, not from the scan shift simulation.
 `signoff/demod_chip.limits.toml` holds the specification's limits and is not edited here.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks and their self-tests, the scan shift simulation, the four-state reset check and utilization; ends with `N passed, N failed` |
 | `make ci-flow` | synthesis, floorplan with the pad ring, macros, scan swap, power grid, global placement, scan stitching, detailed placement, the flow and floorplan checks, `signoff run --early` |
-| `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset |
+| `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
+| `make gds views` | the back end to the GDS with seal ring and fill, and the hand-off views (netlist, SPEF, LEF, Liberty per corner, SDC per mode) in build/flow/results/demod_chip/ |
+| `make signoff` | rebuilds every result to the GDS with the timing gate off, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
 Build products go to `build/`, which a clean checkout does not have.
