@@ -54,6 +54,7 @@ views: finish
 	  HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl"
 	mkdir -p $(FINAL_RESULTS)/constraints
 	cp constraints/demod_chip_*.sdc $(FINAL_RESULTS)/constraints/
+	cp $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/reports/scan_chains.json $(FINAL_RESULTS)/
 
 # the sign-off run and the project's own scripts on the final layout
 SIGNOFF_OUT ?= build/signoff/demod_chip

@@ -32,7 +32,9 @@ The figures below come from the runs named in the table (records under runs/).
 | Clock insertion and skew | 3.5 ns, 0.6 ns | up to 5.030 ns and 2.057 ns (slow) | `make signoff` (check_clocks), runs/signoff_first.rst |
 | Hold buffers | under 8% of cell area | 3.25% | `make signoff` (check_hold_buffers) |
 | TopMetal2 wide spacing (TM2.bR) | no pair | 0 pairs | `make signoff` (check_tm2_spacing) |
-| Static IR drop, functional and shift workloads | 1.6% at workload power | see runs/signoff_first.rst | `make signoff` |
+| Static IR drop, functional workload | 1.6% at workload power | VDD 0.31%, VSS 0.32% | `make signoff` (signoff power and ir), runs/signoff_first.rst |
+| Static IR drop, shift workload | 1.6% at workload power | VDD 0.150%, VSS 0.142% at 48.1 mW | `make signoff` (check_ir_shift), runs/signoff_first.rst |
+| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff` |
 | DRC and LVS | clean | see runs/signoff_first.rst | `make signoff` |
 | Detailed route | no violation | 0 router violations, 55 antenna nets | `make route`, runs/global_route_fences.rst |
 
@@ -67,7 +69,7 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `make ci` | the test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks and their self-tests, the scan shift simulation, the four-state reset check and utilization; ends with `N passed, N failed` |
 | `make ci-flow` | synthesis, floorplan with the pad ring, macros, scan swap, power grid, global placement, scan stitching, detailed placement, the flow and floorplan checks, `signoff run --early` |
 | `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
-| `make gds views` | the back end to the GDS with seal ring and fill, and the hand-off views (netlist, SPEF, LEF, Liberty per corner, SDC per mode) in build/flow/results/demod_chip/ |
+| `make gds views` | the back end to the GDS with seal ring and fill, and the hand-off views (netlist, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
 | `make signoff` | rebuilds every result to the GDS with the timing gate off, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
