@@ -6,7 +6,10 @@ First sign-off
 Its stages up to the GDS were already built, so only the views were made again: the routed database
 is fence run 3's, routed with the timing gate off and passed through the ECO stage with
 ``ECO_REPAIR=off``.
-The command then ran every check, and the project's scripts ran on the final layout.
+The command then ran every check.
+The project's scripts were run on the same final layout alongside it, with the commands that
+``make signoff`` uses; the make run itself was stopped at the end of the session after the command's
+step, so its own-script steps are the ones recorded below.
 
 Sign-off command
 ----------------
@@ -51,6 +54,30 @@ Sign-off command
    * - electrical
      - 13 of 37
      - 430 pins over their slew limit and 132 over their capacitance limit at the slow corner
+   * - lvs
+     - pass
+     - 25 of 25 items
+   * - drc
+     - 3 of 8
+     - M2Fil.h to M5Fil.h: 17 windows of 800 um under 25% metal density; NW.b1: 27 markers where cell
+       rows meet the symbol buffer's east edge at x = 1,159.52 um
+   * - goals
+     - pass
+     - bench_eq_cycles_per_chip 16 against 31.25
+   * - record
+     - error
+     - runs/signoff.csv is not written yet
+   * - levels, faults, frozen, rebuilt
+     - not applicable
+     -
+
+The run ended with SIGNOFF FAIL (23 passed; failed: routing, antenna, drc, slack, clocks, electrical,
+record) in about 45 minutes, the DRC decks alone taking 44.
+Its figures line::
+
+   bench_eq_cycles_per_chip=16 synth_cells=47975 die_area_um2=5.1438e+06 core_area_um2=2.3785e+06
+   cell_area_um2=9.7622e+05 wire_length_um=3.8233e+06 power_mw=74.997 period_ns=8.333
+   setup_slack_ns=-5.5448 hold_slack_ns=-1.0791
 
 Project scripts on the final layout
 -----------------------------------
@@ -98,5 +125,8 @@ The datapath reset tree was built by repair_design from buf_1 cells once the pla
 and misses recovery; it needs a buffered tree of its own.
 The antenna rounds after the detailed route are left off because the first one stalled with shorts
 against the tap banks' Metal4 supply pins, so 55 nets remain.
+The metal fill of the kit's filler script leaves the windows over the dense logic under 25%, and the
+2 um halo lets rows end 0.88 um from the symbol buffer's NWell, so that macro needs a wider halo on that
+edge.
 The shift hold misses (-1.079 ns) run from the ADC capture registers into the write-pointer synchronizer's
 scan input, across the clock skew above.

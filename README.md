@@ -35,7 +35,9 @@ The figures below come from the runs named in the table (records under runs/).
 | Static IR drop, functional workload | 1.6% at workload power | VDD 0.31%, VSS 0.32% | `make signoff` (signoff power and ir), runs/signoff_first.rst |
 | Static IR drop, shift workload | 1.6% at workload power | VDD 0.150%, VSS 0.142% at 48.1 mW | `make signoff` (check_ir_shift), runs/signoff_first.rst |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff` |
-| DRC and LVS | clean | see runs/signoff_first.rst | `make signoff` |
+| LVS | clean | 25 of 25 items pass | `make signoff`, runs/signoff_first.rst |
+| DRC | clean | metal fill density under 25% in 17 windows (Metal2 to Metal5), 27 NW.b1 markers | `make signoff`, runs/signoff_first.rst |
+| Functional power, typical corner | | 75.0 mW | `make signoff` (signoff power) |
 | Detailed route | no violation | 0 router violations, 55 antenna nets | `make route`, runs/global_route_fences.rst |
 
 ## What is closed and what is open
@@ -51,7 +53,8 @@ two floorplan faults remain. The clock tree builder places branch buffers withou
 banks, so branch nets of groups G0 and G2 route round bank 0 and the tree reaches 5.03 ns with 2.06 ns of
 skew. The combiner sums the lanes of both fences in one cycle, and misses setup by up to 5.5 ns. The
 datapath reset tree misses recovery by up to 5.2 ns, and 55 nets break the antenna rule since the
-antenna rounds after detailed routing are left off. Every miss is listed in signoff/pending with its
+antenna rounds after detailed routing are left off. The metal fill leaves 17 density windows under 25%,
+and cell rows stand too close to the east edge of the symbol buffer (NW.b1). Every miss is listed in signoff/pending with its
 figure, and runs/signoff_first.rst gives the causes and the next steps. The chip is about 39% over the
 32,000-cell goal at the lowest allowed TAPS.
 
