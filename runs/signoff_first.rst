@@ -6,10 +6,13 @@ First sign-off
 Its stages up to the GDS were already built, so only the views were made again: the routed database
 is fence run 3's, routed with the timing gate off and passed through the ECO stage with
 ``ECO_REPAIR=off``.
-The command then ran every check.
-The project's scripts were run on the same final layout alongside it, with the commands that
-``make signoff`` uses; the make run itself was stopped at the end of the session after the command's
-step, so its own-script steps are the ones recorded below.
+The command then ran every check, and the project's scripts ran on the final layout.
+The run took 50 min 31 s and ended with ``ci: 7 passed, 2 failed`` (failed steps: signoff, clocks):
+
+::
+
+   layout pass, signoff FAIL, scan-sim pass, ir-shift pass, clocks FAIL, tm2 pass, hold-buffers pass,
+   utilization pass, reset-x pass
 
 Sign-off command
 ----------------
