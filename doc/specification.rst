@@ -238,6 +238,8 @@ lanes 2 and 3 the same for antenna B.
 Each lane accumulates in 28 bits, which cannot overflow for ``TAPS`` up to 60, so the lane recurrence has
 no saturation.
 The combiner forms ``y = sat_16(round_6(lane0 + lane1 + lane2 + lane3))`` for I and Q.
+It takes three cycles: the sums of lanes 0 and 1 and of lanes 2 and 3 are registered first, then their
+total with the rounding constant, then the saturated chip.
 A stored coefficient of 0x4000 (12-bit 0x400) is a gain of 16 from a 10-bit sample to the 16-bit chip.
 
 Every lane performs one MAC a cycle for ``TAPS/2`` cycles a chip, and chips follow each other without a

@@ -15,16 +15,25 @@ module eq_combiner (
   output logic [15:0]      chip_q
 );
 
+  logic               pair_valid;
+  logic [1:0][28:0]   pair_i;
+  logic [1:0][28:0]   pair_q;
   logic signed [29:0] total_i;
   logic signed [29:0] total_q;
   logic               rounded_valid;
+  logic [15:0]        rounded_label;
+  logic               rounded_skip;
   logic [23:0]        rounded_i;
   logic [23:0]        rounded_q;
   logic [15:0]        saturated_i;
   logic [15:0]        saturated_q;
 
-  function automatic logic [29:0] extend(input logic [27:0] value);
-    return {{2{value[27]}}, value};
+  function automatic logic [28:0] pair_sum(input logic [27:0] first, input logic [27:0] second);
+    return {first[27], first} + {second[27], second};
+  endfunction
+
+  function automatic logic [29:0] extend(input logic [28:0] value);
+    return {value[28], value};
   endfunction
 
   function automatic logic [15:0] saturate(input logic [23:0] value);
@@ -34,17 +43,40 @@ module eq_combiner (
     return {value[23], {15{~value[23]}}};
   endfunction
 
-  // sum of the four lanes, rounded at bit 6
-  assign total_i = extend(lane_i[0]) + extend(lane_i[1]) + extend(lane_i[2]) + extend(lane_i[3]) + 30'd32;
-  assign total_q = extend(lane_q[0]) + extend(lane_q[1]) + extend(lane_q[2]) + extend(lane_q[3]) + 30'd32;
+  // lane pairs of each antenna
+  // The lane sums of antennas A and B come from the two lane strips on either side of the middle tap
+  // banks, so each pair is added and registered beside its lanes before the total.
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      pair_valid <= 1'b0;
+      pair_i <= '0;
+      pair_q <= '0;
+    end else begin
+      pair_valid <= result_valid_a & result_valid_b & ~result_lost;
+      pair_i[0] <= pair_sum(lane_i[0], lane_i[1]);
+      pair_i[1] <= pair_sum(lane_i[2], lane_i[3]);
+      pair_q[0] <= pair_sum(lane_q[0], lane_q[1]);
+      pair_q[1] <= pair_sum(lane_q[2], lane_q[3]);
+    end
+  end
+
+  // sum of the pairs, rounded at bit 6
+  assign total_i = extend(pair_i[0]) + extend(pair_i[1]) + 30'd32;
+  assign total_q = extend(pair_q[0]) + extend(pair_q[1]) + 30'd32;
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       rounded_valid <= 1'b0;
+      rounded_label <= '0;
+      rounded_skip <= 1'b0;
       rounded_i <= '0;
       rounded_q <= '0;
     end else begin
-      rounded_valid <= result_valid_a & result_valid_b & ~result_lost;
+      rounded_valid <= pair_valid;
+      if (pair_valid) begin
+        rounded_label <= result_label;
+        rounded_skip <= result_skip;
+      end
       rounded_i <= 24'(total_i >>> 6);
       rounded_q <= 24'(total_q >>> 6);
     end
@@ -64,8 +96,8 @@ module eq_combiner (
     end else begin
       chip_valid <= rounded_valid;
       if (rounded_valid) begin
-        chip_label <= result_label;
-        chip_skip <= result_skip;
+        chip_label <= rounded_label;
+        chip_skip <= rounded_skip;
         chip_i <= saturated_i;
         chip_q <= saturated_q;
       end

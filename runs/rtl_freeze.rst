@@ -37,3 +37,23 @@ The die is 60.48 um larger on each side than the estimate in the specification (
 synthesized cell area is 0.698 mm2 against the estimated 0.600 mm2.
 At the lowest allowed TAPS of 32 the design has 44,603 logic cells against the goal of about 32,000
 (first_synthesis.rst gives the breakdown by unit).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checks run
+   * - The combiner adds the lanes in pairs in a register stage of its own, so a chip leaves it three
+       cycles after the lane sums instead of two (rtl/eq_combiner.sv)
+     - The first sign-off (signoff_first.rst) missed setup by 5.5 ns on the path from the lane sums through
+       the four-input adder, whose inputs come from both lane strips
+     - The equalizer unit bench at 32, 48 and 60 taps and in Icarus, and ``signoff run --only
+       lock,design,bench,coverage,mutants``: all five passed, with the same four survivors as in
+       mutants.rst
+
+The outline stays at the frozen figures, since ``core_side`` in flow/settings.tcl now holds the 1,542.24 um
+side. The change adds 133 flops.
