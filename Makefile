@@ -60,7 +60,7 @@ global-place: pdn
 	  --optional scripts/scan_stitch.tcl --outputs $(FLOW_BUILD)/db/global_place.odb -- $(OPENROAD) flow/global_place.tcl
 
 place: global-place
-	@$(STAGE) place --inputs $(call STAMP,global_place) flow/detail_place.tcl $(STAGE_COMMON) \
+	@$(STAGE) place --inputs $(call STAMP,global_place) flow/detail_place.tcl flow/fanout_trees.tcl flow/macro_registers.tcl $(STAGE_COMMON) \
 	  --outputs $(FLOW_BUILD)/db/placed.odb $(FLOW_BUILD)/db/placed.def -- $(OPENROAD) flow/detail_place.tcl
 
 congestion: place

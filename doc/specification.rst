@@ -747,6 +747,13 @@ Rooting the trees at the centre puts the far sinks (the lanes and tap banks near
 end and input chip buffers near the south edge) within half a core side of a root, instead of across the
 diagonal of the die.
 
+The tap banks and despreading buffers on the east edge leave strips that open only to the west.
+At the centre each group's branch splits into one buffer for its sinks west of the macro stack and one
+for its sinks in each strip, placed at the centre of those sinks.
+The nets from the centre to the strip buffers are routed like the trunk, over the macros on TopMetal1
+and Metal5, and each buffer roots a tree that stays in its strip.
+The trees of a group are balanced by buffers at the centre ahead of the earlier ones.
+
 The other clock cells sit beside the logic that they clock, so that no test branch crosses the die.
 
 .. list-table::

@@ -5,7 +5,7 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 VIEW_TECH_LEF = $(shell sed -n -E 's/^set orfs\(TECH_LEF\) \{(.*)\}$$/\1/p' $(FLOW_VIEWS))
 VIEW_CELL_LEFS = $(shell sed -n -E 's/^set orfs\((SC_LEF|ADDITIONAL_LEFS)\) \{(.*)\}$$/\2/p' $(FLOW_VIEWS))
-BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl
+BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl flow/fanout_trees.tcl
 
 .PHONY: cts global-route route eco finish gds do-gds
 
@@ -35,14 +35,12 @@ gds: finish
 	@$(STAGE) gds --inputs $(call STAMP,finish) flow/stream.py flow/fill.py $(FLOW_VIEWS) \
 	  --outputs $(FINAL_GDS) -- $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) do-gds
 
-# the kit's filler fills the metals, flow/fill.py Activ and GatPoly outside the cells
+# metal, Activ and GatPoly fill by flow/fill.py
 do-gds:
 	$(KLAYOUT_KIT) -r flow/stream.py -rd design=demod_chip -rd def_file=$(FINAL_RESULTS)/final.def \
 	  -rd tech_lef="$(VIEW_TECH_LEF)" -rd cell_lefs="$(VIEW_CELL_LEFS)" \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd output=$(FINAL_RESULTS)/streamed.gds
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $(FINAL_RESULTS))/metal_fill.gds \
-	  -rd no_activ $(abspath $(FINAL_RESULTS))/streamed.gds
-	$(PYTHON_EXE) flow/fill.py $(FINAL_RESULTS)/metal_fill.gds $(FINAL_GDS) demod_chip
+	$(PYTHON_EXE) flow/fill.py $(FINAL_RESULTS)/streamed.gds $(FINAL_GDS) demod_chip
 
 # hand-off views beside the GDS: netlist and SPEF from the finishing stage, LEF, Liberty and SDC here
 HANDOFF_VIEWS := $(FINAL_RESULTS)/demod_chip.lef $(FINAL_RESULTS)/demod_chip_slow.lib $(FINAL_RESULTS)/demod_chip_fast.lib

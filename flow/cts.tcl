@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/clock_network.tcl
+source flow/fanout_trees.tcl
 
 # the tree is built from clocks at its roots, before the flow constraints are read, since the builder
 # balances gated and macro branches only against a clock that starts on the net it builds
@@ -72,16 +73,154 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# strips of the east macro stack
+# The tap banks and despreading buffers span the east half of the core, and the strips between them
+# open only to the west. The builder does not see the macros, so its branches crossed them, and the
+# router took such nets round the west ends of the banks or the input chip buffers, up to 2.8 mm (2 ns
+# of skew at the first sign-off). The sinks of a group in each strip get a buffer at their centre, the
+# rest a buffer at the tap, and the nets from the tap to the strip buffers are routed as trunks over
+# the macros. The builder makes a tree below each buffer.
+set stack {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMax] == [$core xMax]} {
+    lappend stack [list [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+set stack [lsort -integer -index 0 $stack]
+set strips {}
+set below [list [$core yMin] [lindex $stack 0 1] [$core yMin]]
+foreach above [concat $stack [list [list [$core yMax] [lindex $stack end 1] [$core yMax]]]] {
+  set strip [list [expr {max([lindex $below 1], [lindex $above 1])}] [lindex $below 2] [$core xMax] [lindex $above 0]]
+  if {[lindex $strip 3] - [lindex $strip 1] > 20 * $dbu} {
+    lappend strips $strip
+  }
+  set below $above
+}
+puts "clock split: [llength $strips] strips between the macros of the east stack"
+
+# a macro's clock pin lies just inside its edge, so strips reach 5 um into the macros
+proc strip_of {x y} {
+  set reach [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set index 0
+  foreach strip $::strips {
+    lassign $strip x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# a register or macro counts where its clock pin is, a gate or mux where most of the sinks below it are
+proc pin_strip {iterm} {
+  set box [$iterm getBBox]
+  return [strip_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_strip {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] && ![string match *gcp* [[$inst getMaster] getName]]} {
+    return [pin_strip $iterm]
+  }
+  set votes {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lassign [clock_network [$output getNet]] nets sinks
+      foreach sink $sinks {
+        dict incr votes [pin_strip $sink]
+      }
+    }
+  }
+  if {[dict size $votes] == 0} {
+    return [pin_strip $iterm]
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+proc centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+set split_buffers {}
+set moved_gates 0
+foreach {group root} [lrange $::clock_root_nets 0 7] {
+  set tap [dict get $tap_nets $group]
+  set by_strip {}
+  foreach iterm [$tap getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set strip [load_strip $iterm]
+    dict lappend by_strip $strip $iterm
+
+    # a gate on the other side of a macro from its sinks moves to them
+    set inst [$iterm getInst]
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {[strip_of $x $y] != $strip} {
+        lassign [clock_network [[$inst findITerm GCLK] getNet]] nets sinks
+        lassign [centre $sinks] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr moved_gates
+      }
+    }
+  }
+  if {[dict size $by_strip] == 1 && [dict exists $by_strip -1]} {
+    continue
+  }
+  set low [string tolower $group]
+  set buffers {}
+  dict for {strip iterms} $by_strip {
+    if {$strip == -1} {
+      lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
+      set location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu + $row_height}]]
+      set name clock_west_$low
+    } else {
+      set location [centre $iterms]
+      set name clock_strip_${low}_$strip
+    }
+    set inserted [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+      -location $location -buffer_name $name -net_name ${name}_net]
+    lappend buffers [$block findInst [get_full_name $inserted]]
+    puts "clock split: $group has [llength $iterms] loads in strip $strip"
+  }
+  dict set split_buffers $group $buffers
+}
+puts "clock split: $moved_gates clock gates moved to the strip of their sinks"
+join_fences
+detailed_placement
+dict for {group buffers} $split_buffers {
+  foreach inst $buffers {
+    $inst setPlacementStatus FIRM
+    $inst setSourceType USER
+  }
+}
 
 # tree below the trunk, from the core centre
-# only the group taps carry a clock here, so the adc and spi trees hang below G0 and G3 as in the
-# test modes, and the builder balances them into those groups
+# only the group taps and split buffers carry a clock here, so the adc and spi trees hang below G0 and
+# G3 as in the test modes, and the builder balances them into those groups
 set tree_clocks {}
 foreach {group root} [lrange $::clock_root_nets 0 7] {
-  set driver [$root getFirstOutput]
-  set name tree_[string tolower $group]
-  create_clock -name $name -period 8.333 [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  lappend tree_clocks $name
+  if {[dict exists $split_buffers $group]} {
+    set drivers [lmap inst [dict get $split_buffers $group] {$inst findITerm X}]
+  } else {
+    set drivers [list [$root getFirstOutput]]
+  }
+  foreach driver $drivers {
+    set name tree_[string tolower $group]_[llength $tree_clocks]
+    create_clock -name $name -period 8.333 [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_clocks $name
+  }
 }
 
 # the long upper levels of the tree route on the upper metals, so it is estimated on Metal5
@@ -146,24 +285,66 @@ proc group_mean {root} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-sta::find_timing_cmd 1
-set latest 0.0
-foreach {group root} [lrange $::clock_root_nets 0 7] {
-  set latest [expr {max($latest, [group_mean $root])}]
+# balance of the trees of a split group, by buffers at the tap ahead of the earlier ones
+proc split_mean {inst} {
+  lassign [clock_network [[$inst findITerm X] getNet]] nets sinks
+  set arrivals [sink_arrivals $sinks max]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-foreach {group root} [lrange $::clock_root_nets 0 7] {
-  set mean [group_mean $root]
-  while {$latest - $mean > 0.08} {
-    set tap [dict get $tap_nets $group]
-    lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
-    insert_buffer -net [$tap getName] -buffer_cell $trunk_cell \
-      -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu - $row_height}]] \
-      -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_net_[string tolower $group]
+
+# a round adds the buffers that the gap calls for at once, since each timing update takes about a minute
+set buffer_delay 0.1
+sta::find_timing_cmd 1
+dict for {group buffers} $split_buffers {
+  set low [string tolower $group]
+  lassign [[[[dict get $tap_nets $group] getFirstOutput] getInst] getLocation] end_x end_y
+  for {set round 0} {$round < 3} {incr round} {
+    set means [lmap inst $buffers {split_mean $inst}]
+    set latest [tcl::mathfunc::max {*}$means]
+    puts [format "clock split: %s tree means %s ns" $group [join [lmap mean $means {format %.3f $mean}] " "]]
+    set added 0
+    foreach inst $buffers mean $means {
+      set count [expr {int(round(($latest - $mean) / $buffer_delay))}]
+      set offset [expr {20.0 * [lsearch -exact $buffers $inst]}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $trunk_cell -load_pins [list [sta_pin [$inst findITerm A]]] \
+          -location [list [expr {double($end_x) / $dbu - $offset}] [expr {double($end_y) / $dbu + (2 + $index) * $row_height}]] \
+          -buffer_name clock_split_$low -net_name clock_split_net_$low
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
     estimate_parasitics -placement
     sta::find_timing_cmd 1
-    set mean [group_mean $root]
-    puts [format "clock balance: %s mean %.3f ns against %.3f ns" $group $mean $latest]
   }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set means {}
+  foreach {group root} [lrange $::clock_root_nets 0 7] {
+    lappend means [group_mean $root]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+  puts [format "clock balance: group means %s ns" [join [lmap mean $means {format %.3f $mean}] " "]]
+  set added 0
+  foreach {group root} [lrange $::clock_root_nets 0 7] mean $means {
+    set tap [dict get $tap_nets $group]
+    lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
+    set count [expr {int(round(($latest - $mean) / $buffer_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [$tap getName] -buffer_cell $trunk_cell \
+        -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu - $row_height}]] \
+        -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_net_[string tolower $group]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
 }
 
 join_fences
@@ -189,6 +370,17 @@ check_placement -verbose
 # trunk guides, Metal5 east-west and TopMetal1 north-south
 # The trunk is routed alone and its guides stay in the database for the routing stage. The TopMetal1
 # straps leave 33.8 um between them, room for all four trunks.
+dict for {group buffers} $split_buffers {
+  foreach inst $buffers {
+    if {[string match clock_strip_* [$inst getName]]} {
+      set feed [[$inst findITerm A] getNet]
+      if {[lsearch -exact $trunk_nets $feed] < 0} {
+        assign_ndr -ndr clock_trunk -net [$feed getName]
+        lappend trunk_nets $feed
+      }
+    }
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal5-TopMetal1
 set_nets_to_route [lmap net $trunk_nets {$net getName}]
 global_route

@@ -7,7 +7,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# slew, capacitance and fanout before legalizing
+source flow/macro_registers.tcl
+pull_macro_registers 6.0
+
+# trees for the resets, scan_en and other wide nets, then slew, capacitance and fanout before legalizing
+source flow/fanout_trees.tcl
+build_fanout_trees 64 8 $report_dir/fanout_trees.txt
 estimate_parasitics -placement
 repair_design
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set_dont_use $orfs(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 # adjustments of the routing stage
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -34,13 +34,15 @@ if {$repair eq "off"} {
   exit 0
 }
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
   puts [format "eco: nothing to fix, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
   file copy -force $report_dir/eco_timing_before.txt $report_dir/eco_timing.txt
   file copy -force $db_dir/route.odb $db_dir/eco.odb
   exit 0
 }
-puts [format "eco: setup %.3f ns, hold %.3f ns at the routed database" $setup_slack $hold_slack]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses at the routed database" \
+  $setup_slack $hold_slack $electrical]
 
 # record the database before the edits
 set masters {}
@@ -50,7 +52,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# hold first, then setup, by buffers and sizing only
+# slew and capacitance on the extracted wires, then hold, then setup, by buffers and sizing only
+repair_design
 repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 

@@ -71,10 +71,13 @@ foreach blockage [$block getBlockages] {
 }
 
 # lane pairs, between the pin channels of their banks
-foreach {name lower upper lanes line control} {lanes_a 0 1 {0 1} a a lanes_b 2 3 {2 3} b b} {
+# The tap update engine of each antenna writes the two banks of its strip, and unfenced the placer put
+# engine 1 beside bank 1, on the other side of the bank pair from the banks that it writes.
+foreach {name lower upper lanes line control engine} {lanes_a 0 1 {0 1} a a 0 lanes_b 2 3 {2 3} b b 1} {
   set low [macro_box $block "u_core/u_eq/gen_bank\\\[$lower\\\].u_bank.u_macro"]
   set high [macro_box $block "u_core/u_eq/gen_bank\\\[$upper\\\].u_bank.u_macro"]
-  set members [list u_core/u_eq/u_line_$line/ u_core/u_eq/u_control_$control.]
+  set members [list u_core/u_eq/u_line_$line/ u_core/u_eq/u_control_$control. \
+    "u_core/u_pl/g_engine\\\[$engine\\\]."]
   foreach index $lanes {
     lappend members u_core/u_eq/u_lane_$index/
   }

@@ -8,10 +8,12 @@ set_dont_use $orfs(DONT_USE_CELLS)
 set ::clock_root_nets [clock_roots]
 
 # routing layers
-# Metal3 keeps 70% of its tracks here against 50% in placement, since the update read bus crosses the
-# west edge of the tap banks in Metal3 and Metal5, and at 50% that cut overflowed by 93 tracks.
+# Metal3 keeps 75% of its tracks here against 50% in placement, since the update read bus crosses the
+# west edge of the tap banks in Metal3 and Metal5, and at 50% that cut overflowed by 93 tracks. The
+# clock feeds into the macro strips, at twice the width and spacing, left 4 cells over by one track at
+# the strips' west ends with 70% on Metal3 and 85% on Metal5.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -99,7 +101,7 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 check_placement -verbose
 
 # the ratio margin leaves room for the detailed router's detours
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 

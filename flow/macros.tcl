@@ -211,7 +211,7 @@ foreach entry $edges {
 close $report
 
 # keep-out ring around each macro, and no row slivers between macros
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # clock structure cells, a row at a time from a point given as a share of the core
 proc put_row {block cells x y} {

@@ -4,7 +4,7 @@ set utilization 0.52
 set utilization_tolerance 0.02
 
 # core side in um, fixed at RTL freeze; empty derives it from the utilization
-set core_side ""
+set core_side 1542.24
 
 # core outline grid, a multiple of the site width and the row height
 set core_grid 30.24
@@ -58,7 +58,10 @@ set macro_gap 7.56
 set channel_min 40.0
 
 # rows are cut this far around each macro
+# The NWell of the 512x16 macro reaches 0.88 um past its east edge, so rows ending 2 um from it left
+# 1.12 um of PWell against the 1.8 um of NW.b1. Rows stop 4 um from the side edges.
 set macro_halo 2.0
+set macro_halo_x 4.0
 set row_min_width 20.0
 
 # clock structure, as fractions of the core from its lower left corner

@@ -154,11 +154,12 @@ result macro_pins [expr {[llength $problems] == 0 && [llength $macros] > 0}] \
 # keep-outs: no row under a macro's halo, a blockage in every narrow gap, pin edges a channel apart
 set problems {}
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set halo_x [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
 foreach inst $macros {
   set box [$inst getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+    if {[$row_box xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$row_box xMax] &&
         [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
       lappend problems "row [$row getName] enters the halo of [$inst getName]"
     }
@@ -216,7 +217,7 @@ foreach blockage $blockages {
   }
 }
 result keepouts [expr {[llength $problems] == 0}] \
-  "$channels channels under $channel_max um, [llength $blockages] blockages ($soft soft), halo $macro_halo um[listing $problems]"
+  "$channels channels under $channel_max um, [llength $blockages] blockages ($soft soft), halo $macro_halo_x um at the sides and $macro_halo um above and below[listing $problems]"
 
 # pads on their edges in plan order
 set supply_of_master {}
