@@ -55,5 +55,7 @@ Changes after the freeze
        lock,design,bench,coverage,mutants``: all five passed, with the same four survivors as in
        mutants.rst
 
-The outline stays at the frozen figures, since ``core_side`` in flow/settings.tcl now holds the 1,542.24 um
-side. The change adds 133 flops.
+The outline stays at the frozen figures, since ``core_side`` in flow/settings.tcl now holds the
+1,542.24 um side.
+The change adds 134 flops in the flow synthesis (2,905 in the equalizer against 2,771), and the cell
+area is 704,174 um2 (``make floorplan``), 52.7% starting utilization on the same core.
