@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set_dont_use $orfs(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 # adjustments of the routing stage
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
+foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
