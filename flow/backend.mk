@@ -56,13 +56,15 @@ views: finish
 
 # the sign-off run and the project's own scripts on the final layout
 SIGNOFF_OUT ?= build/signoff/demod_chip
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_DB=$(FLOW_BUILD)/db/final.odb CHECK_INPUT=$(FLOW_BUILD)/db/final.odb \
   CHECK_SPEF=$(FINAL_RESULTS)/final.spef
 
 .PHONY: signoff signoff-command scan-sim-final
 signoff-command: gds
 	@test -f $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: not signed off, see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
 scan-sim-final: finish
