@@ -142,8 +142,8 @@ def metal_fill(number, spacing, trans_spacing, min_width, patterns, tile, target
 
 
 # Metal1 to Metal5
-# Fill keeps 0.45 um to metal and to other fill, over the 0.42 um of MxFil.b and MxFil.c, because
-# the kit's own filler met random violations at the exact minimum. Each 48 um tile takes the densest
+# Fill keeps 0.45 um to metal and to other fill, a margin over the 0.42 um of MxFil.b and MxFil.c.
+# Each 48 um tile takes the densest
 # pattern that leaves it under 50%, which keeps the die under the 60% of Mn.k while every 800 um
 # window stays over the 25% of MxFil.h.
 metal_patterns = [(4.2, 0.6), (3.0, 1.0), (2.0, 1.0)]

@@ -99,3 +99,57 @@ The records below give the cause, the fix and the figures.
      - see record
      - 
      - signoff_first.rst
+   * - pocket split, global route
+     - global route, stopped by the timing gate
+     - -1.001
+     - -5.8
+     - -0.021 (fast)
+     - 0
+     - not run
+     - 
+     - signoff_second.rst
+   * - stacked input chip buffers
+     - clock tree, DPL-0036
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - signoff_second.rst
+   * - crossing buffers
+     - global route, left out
+     - -7.608 before repair
+     - 
+     - -1.440 (slow)
+     - 19 cells, two-dimensional
+     - not run
+     - 
+     - signoff_second.rst
+   * - strip split, global route
+     - global route
+     - -0.085
+     - -0.2
+     - -0.043 (fast)
+     - 0
+     - not run
+     - 
+     - signoff_second.rst
+   * - strip split, detailed route
+     - detailed route, antenna rounds off
+     - -2.089
+     - -111.6
+     - -0.076 (fast)
+     - 0
+     - 0 router violations, 26 antenna
+     - 
+     - signoff_second.rst
+   * - second sign-off
+     - GDS, make signoff, ECO left off
+     - -2.924
+     - -302.2 (func, slow)
+     - -0.074 (shift)
+     - 0
+     - clean
+     - 981,720 with the tree and fill cells
+     - signoff_second.rst

@@ -11,7 +11,7 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 The chip is **not signed off**.
 The layout has been taken through every stage to a GDS with seal ring and fill, and `make signoff` has
-run on it once; its misses stand in signoff/pending.
+run on it twice; its misses stand in signoff/pending.
 The figures below come from the runs named in the table (records under runs/).
 
 ## Targets and results
@@ -26,19 +26,19 @@ The figures below come from the runs named in the table (records under runs/).
 | Starting utilization | 52% | 52.4%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
 | Scan chains | 8, within 5% | 843 to 844 flops, 4 lockup latches | `make place` |
 | Scan shift through every chain, final netlist | passes | passes, 1,752 shift cycles | `make signoff`, runs/signoff_first.rst |
-| Setup WNS after placement, slow corner | -0.42 ns or better | -0.274 ns, ideal clocks | `make place`, runs/global_route_fences.rst |
-| Setup, every mode, extracted | no negative slack | -5.545 ns (func, slow) | `make signoff`, runs/signoff_first.rst |
-| Hold, every mode and corner, extracted | no negative slack | -0.272 ns func, -1.079 ns shift | `make signoff`, runs/signoff_first.rst |
+| Setup WNS after placement, slow corner | -0.42 ns or better | -0.031 ns, ideal clocks | `make place`, runs/signoff_second.rst |
+| Setup, every mode, extracted | no negative slack | -2.924 ns (func, slow), 379 endpoints | `make signoff`, runs/signoff_second.rst |
+| Hold, every mode and corner, extracted | no negative slack | -0.026 ns func, -0.074 ns shift | `make signoff`, runs/signoff_second.rst |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | up to 5.030 ns and 2.057 ns (slow) | `make signoff` (check_clocks), runs/signoff_first.rst |
 | Hold buffers | under 8% of cell area | 3.25% | `make signoff` (check_hold_buffers) |
 | TopMetal2 wide spacing (TM2.bR) | no pair | 0 pairs | `make signoff` (check_tm2_spacing) |
-| Static IR drop, functional workload | 1.6% at workload power | VDD 0.31%, VSS 0.32% | `make signoff` (signoff power and ir), runs/signoff_first.rst |
+| Static IR drop, functional workload | 1.6% at workload power | VDD 0.36%, VSS 0.37% | `make signoff` (signoff power and ir), runs/signoff_second.rst |
 | Static IR drop, shift workload | 1.6% at workload power | VDD 0.150%, VSS 0.142% at 48.1 mW | `make signoff` (check_ir_shift), runs/signoff_first.rst |
-| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff` |
-| LVS | clean | 25 of 25 items pass | `make signoff`, runs/signoff_first.rst |
-| DRC | clean | metal fill density under 25% in 17 windows (Metal2 to Metal5), 27 NW.b1 markers | `make signoff`, runs/signoff_first.rst |
-| Functional power, typical corner | | 75.0 mW | `make signoff` (signoff power) |
-| Detailed route | no violation | 0 router violations, 55 antenna nets | `make route`, runs/global_route_fences.rst |
+| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff`, runs/signoff_second.rst |
+| LVS | clean | 25 of 25 items pass | `make signoff`, runs/signoff_second.rst |
+| DRC | clean | clean | `make signoff`, runs/signoff_second.rst |
+| Functional power, typical corner | | 75.5 mW | `make signoff` (signoff power), runs/signoff_second.rst |
+| Detailed route | no violation | 0 router violations, 26 antenna nets | `make route`, runs/signoff_second.rst |
 
 ## What is closed and what is open
 
@@ -48,15 +48,14 @@ the four modes, and the flow from synthesis to GDS: scan insertion and stitching
 fences, clock tree, global and detailed routing, fill, seal ring, GDS streaming and hand-off views
 (`make views`). The RTL is frozen (runs/rtl_freeze.rst).
 
-Open: timing closure. The layout was routed with its timing still off (`ROUTE_TIMING_GATE=off`), because
-two floorplan faults remain. The clock tree builder places branch buffers without regard to the tap
-banks, so branch nets of groups G0 and G2 route round bank 0 and the tree reaches 5.03 ns with 2.06 ns of
-skew. The combiner sums the lanes of both fences in one cycle, and misses setup by up to 5.5 ns. The
-datapath reset tree misses recovery by up to 5.2 ns, and 55 nets break the antenna rule since the
-antenna rounds after detailed routing are left off. The metal fill leaves 17 density windows under 25%,
-and cell rows stand too close to the east edge of the symbol buffer (NW.b1). Every miss is listed in signoff/pending with its
-figure, and runs/signoff_first.rst gives the causes and the next steps. The chip is about 39% over the
-32,000-cell goal at the lowest allowed TAPS.
+Open: timing closure. The second sign-off (runs/signoff_second.rst) has a clean DRC, no recovery miss and
+port skew within its limit, after the combiner stage, buffer trees for the wide nets, clock trees split by
+the strips between the east macros and the own metal fill. It misses setup by 2.9 ns on 379 endpoints,
+mostly in the pilot loops, where gates drive long routed wires that the ECO stage would buffer but that
+stage was not applied to the signed-off database. Hold misses by 0.03 ns in func and 0.07 ns in shift,
+23 clock pins of the descrambler's gated tree exceed the 150 ps slew limit, 26 nets break the antenna
+rule, and 457 pins exceed their slew limit at the slow corner. Every miss is listed in signoff/pending
+with its figure. The chip is about 39% over the 32,000-cell goal at the lowest allowed TAPS.
 
 ## Building and testing
 
@@ -73,7 +72,7 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `make ci-flow` | synthesis, floorplan with the pad ring, macros, scan swap, power grid, global placement, scan stitching, detailed placement, the flow and floorplan checks, `signoff run --early` |
 | `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
 | `make gds views` | the back end to the GDS with seal ring and fill, and the hand-off views (netlist, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
-| `make signoff` | rebuilds every result to the GDS with the timing gate off, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS |
+| `make signoff` | rebuilds every result to the GDS with the timing gate off, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
 Build products go to `build/`, which a clean checkout does not have.
