@@ -151,5 +151,5 @@ The records below give the cause, the fix and the figures.
      - -0.074 (shift)
      - 0
      - clean
-     - 981,720 with the tree and fill cells
+     - 981,720 (cell_area_um2 of the command)
      - signoff_second.rst

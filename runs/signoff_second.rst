@@ -158,3 +158,45 @@ directly.
 
 The place-stage figure is -0.031 ns setup at the slow corner with ideal clocks (TNS -0.072 ns), after
 the fanout trees (55 nets, 2,828 buffers) and the macro output registers (1,179 cells moved).
+
+Project scripts on the final layout
+-----------------------------------
+
+``make signoff`` ended with ``ci: 7 passed, 2 failed`` (failed steps: signoff, clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Verdict
+     - Figure
+   * - scan shift simulation
+     - pass
+     - 8 chains of 860 to 861 flops, 3 lockup latches, 1,786 shift cycles in 114 s
+   * - shift-workload IR drop
+     - pass
+     - 48.60 mW (9.60 mW in pads), VDD 1.84 mV (0.153%), VSS 1.82 mV (0.152%)
+   * - clock insertion and skew
+     - fail
+     - insertion up to 3.765 ns (rising) and 3.793 ns (falling groups in shift), skew 0.951 ns at the
+       slow and 0.674 ns at the fast corner; the latest sinks are the descrambler's gated registers
+   * - hold buffers
+     - pass
+     - 820 cells, 1.36% of the cell area
+   * - TopMetal2 wide spacing
+     - pass
+     - 0 violating pairs
+   * - utilization
+     - pass
+     - 52.66% against 52%
+   * - unknowns after reset
+     - pass
+     - 0 of 52 signals unknown
+
+Next steps
+----------
+
+The ECO stage on this routed database buffers the long wires of the pilot loops and repairs slew and
+hold; it reached an incremental route with no router violation here, and its antenna rounds need a bound
+on their time. The gated trees of the descrambler and the correlator need the same split by strip as the
+group branches, without the Metal5 crossings over the banks that the first attempt made.

@@ -24,16 +24,16 @@ The figures below come from the runs named in the table (records under runs/).
 | Mutants caught, all and control draws | 85% and 70% | 86.7% and 80.0% | `make signoff-function` |
 | Cells | about 32,000 | 44,603 logic cells at TAPS 32 | `make synth`, runs/rtl_freeze.rst |
 | Starting utilization | 52% | 52.4%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
-| Scan chains | 8, within 5% | 843 to 844 flops, 4 lockup latches | `make place` |
-| Scan shift through every chain, final netlist | passes | passes, 1,752 shift cycles | `make signoff`, runs/signoff_first.rst |
+| Scan chains | 8, within 5% | 860 to 861 flops, 3 lockup latches | `make place`, runs/signoff_second.rst |
+| Scan shift through every chain, final netlist | passes | passes, 1,786 shift cycles | `make signoff`, runs/signoff_second.rst |
 | Setup WNS after placement, slow corner | -0.42 ns or better | -0.031 ns, ideal clocks | `make place`, runs/signoff_second.rst |
 | Setup, every mode, extracted | no negative slack | -2.924 ns (func, slow), 379 endpoints | `make signoff`, runs/signoff_second.rst |
 | Hold, every mode and corner, extracted | no negative slack | -0.026 ns func, -0.074 ns shift | `make signoff`, runs/signoff_second.rst |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | up to 5.030 ns and 2.057 ns (slow) | `make signoff` (check_clocks), runs/signoff_first.rst |
-| Hold buffers | under 8% of cell area | 3.25% | `make signoff` (check_hold_buffers) |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | up to 3.793 ns and 0.951 ns (slow), 0.674 ns (fast) | `make signoff` (check_clocks), runs/signoff_second.rst |
+| Hold buffers | under 8% of cell area | 1.36% | `make signoff` (check_hold_buffers), runs/signoff_second.rst |
 | TopMetal2 wide spacing (TM2.bR) | no pair | 0 pairs | `make signoff` (check_tm2_spacing) |
 | Static IR drop, functional workload | 1.6% at workload power | VDD 0.36%, VSS 0.37% | `make signoff` (signoff power and ir), runs/signoff_second.rst |
-| Static IR drop, shift workload | 1.6% at workload power | VDD 0.150%, VSS 0.142% at 48.1 mW | `make signoff` (check_ir_shift), runs/signoff_first.rst |
+| Static IR drop, shift workload | 1.6% at workload power | VDD 0.153%, VSS 0.152% at 48.6 mW | `make signoff` (check_ir_shift), runs/signoff_second.rst |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff`, runs/signoff_second.rst |
 | LVS | clean | 25 of 25 items pass | `make signoff`, runs/signoff_second.rst |
 | DRC | clean | clean | `make signoff`, runs/signoff_second.rst |
@@ -53,8 +53,8 @@ port skew within its limit, after the combiner stage, buffer trees for the wide 
 the strips between the east macros and the own metal fill. It misses setup by 2.9 ns on 379 endpoints,
 mostly in the pilot loops, where gates drive long routed wires that the ECO stage would buffer but that
 stage was not applied to the signed-off database. Hold misses by 0.03 ns in func and 0.07 ns in shift,
-23 clock pins of the descrambler's gated tree exceed the 150 ps slew limit, 26 nets break the antenna
-rule, and 457 pins exceed their slew limit at the slow corner. Every miss is listed in signoff/pending
+23 clock pins of the descrambler's gated tree exceed the 150 ps slew limit, the clock reaches 3.79 ns
+against 3.5 ns with 0.95 ns of skew, 26 nets break the antenna rule, and 457 pins exceed their slew limit at the slow corner. Every miss is listed in signoff/pending
 with its figure. The chip is about 39% over the 32,000-cell goal at the lowest allowed TAPS.
 
 ## Building and testing
