@@ -22,8 +22,8 @@ The figures below come from the runs named in the table (records under runs/).
 | Bench runs, RTL | all pass | 12 of 12 | `make signoff-function` |
 | Coverage, lines and branches | 90% | 94.7%, 91.9% | `make signoff-function` |
 | Mutants caught, all and control draws | 85% and 70% | 86.7% and 80.0% | `make signoff-function` |
-| Cells | about 32,000 | 44,603 logic cells at TAPS 32 | `make synth`, runs/rtl_freeze.rst |
-| Starting utilization | 52% | 52.4%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
+| Cells | about 32,000 | 44,769 logic cells at TAPS 32, 44,603 at the freeze | `make synth`, runs/rtl_freeze.rst |
+| Starting utilization | 52% | 52.7%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
 | Scan chains | 8, within 5% | 860 to 861 flops, 3 lockup latches | `make place`, runs/signoff_second.rst |
 | Scan shift through every chain, final netlist | passes | passes, 1,786 shift cycles | `make signoff`, runs/signoff_second.rst |
 | Setup WNS after placement, slow corner | -0.42 ns or better | -0.031 ns, ideal clocks | `make place`, runs/signoff_second.rst |
