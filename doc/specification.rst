@@ -802,8 +802,8 @@ In shift and capture G1 and G3 are timed from that edge, so their insertion is 0
 3.38 ns, which leaves 0.12 ns.
 The falling delay grows with the load on the pad (0.79 ns at 96 fF), which is why the pad drives the
 wrapper alone.
-The clock tree has not been built yet, so every figure of this section except the pad delays is a budget,
-which the clock insertion and skew script checks on the routed design in every mode and corner.
+Every figure of this section except the pad delays is a budget, which the clock insertion and skew script
+checks on the routed design in every mode and corner.
 
 Skew is held within 0.6 ns over all flop and macro clock pins clocked on the same edge, in every mode.
 In func and bist the four group trees are balanced to each other.
