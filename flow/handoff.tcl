@@ -4,9 +4,31 @@ source flow/load.tcl
 set corner $::env(HANDOFF_CORNER)
 set result_dir $build_dir/results/$design
 
+# the typical corner is not among the flow's views: each slow library is swapped for the kit's
+# typical one of the same cell set (stdcell and IO from the flow platform, SRAM from the kit)
+switch -- $corner {
+  slow -
+  fast {
+    set libs $orfs([string toupper $corner]_LIB_FILES)
+  }
+  typical {
+    set libs {}
+    foreach lib $orfs(SLOW_LIB_FILES) {
+      set typical_lib [string map {_slow_1p08V_3p0V_125C _typ_1p2V_3p3V_25C _slow_1p08V_125C _typ_1p20V_25C} $lib]
+      if {$typical_lib eq $lib || ![file readable $typical_lib]} {
+        error "handoff: no typical library for $lib"
+      }
+      lappend libs $typical_lib
+    }
+  }
+  default {
+    error "handoff: unknown corner $corner (slow, fast or typical)"
+  }
+}
+
 read_db $db_dir/final.odb
 define_corners $corner
-foreach lib $orfs([string toupper $corner]_LIB_FILES) {
+foreach lib $libs {
   read_liberty -corner $corner $lib
 }
 set ::clock_tree_built 1
