@@ -96,7 +96,9 @@ A tap moves the equalizer by about 85 cells and 40 flops, so ``TAPS`` moves the 
 between 48 and 32.
 Every setting from 32 up lies above the 32,000-cell goal, so ``TAPS`` is 32, the lowest allowed value.
 The chip is still about 12% over the goal with the area script (34,850 cells) and 37% over with the
-delay-mapping script the flow uses (43,989), against a ceiling of 96,000 in the sign-off limits.
+delay-mapping script the flow uses (43,989), against the 64,000 cells planned in the sign-off limits
+(twice the goal).
+The command's size check fails a synthesized netlist of more than 1.5 times that plan.
 The excess lies in function that the specification requires and the plan did not count: the lane
 delay-line muxes and accumulators (about 870 cells a lane), the combiner (1,100), the pilot loops'
 four complex accumulators, held block states and two update engines, and the delay-mapped adders, which
