@@ -16,8 +16,12 @@ derives the same figures from every synthesis of this RTL.
      - Value
    * - Synthesized cell area, buffers included
      - 698,134 um2
-   * - Logic cells (buffers and ties left out)
+   * - Logic cells: standard cells of the core, flops included, buffers, ties, pads and SRAMs left out
+       (``logic_cells`` of the command, build/flow/reports/cells_by_unit.txt)
      - 44,603, with 6,751 flops (668,395 um2)
+   * - Cells of the synthesized netlist but the 9 SRAMs and 14 supply pads: logic cells, buffers, ties
+       and the 60 signal pads (``synth_cells`` of the command, first sign-off)
+     - 47,975
    * - Macro area, nine SRAMs
      - 548,405 um2
    * - Starting utilization
@@ -59,3 +63,6 @@ The outline stays at the frozen figures, since ``core_side`` in flow/settings.tc
 1,542.24 um side.
 The change adds 134 flops in the flow synthesis (2,905 in the equalizer against 2,771), and the cell
 area is 704,174 um2 (``make floorplan``), 52.7% starting utilization on the same core.
+That synthesis has 44,769 logic cells (6,885 flops), and its 48,160 ``synth_cells`` add 3,310 buffers,
+21 ties and 60 signal pads (cells_by_unit.txt, and ``signoff run --only size`` on the same netlist).
+The command prints no such split, and counting the netlist by cell kind gives exactly its figure.

@@ -22,7 +22,7 @@ The figures below come from the runs named in the table (records under runs/).
 | Bench runs, RTL | all pass | 12 of 12 | `make signoff-function` |
 | Coverage, lines and branches | 90% | 94.7%, 91.9% | `make signoff-function` |
 | Mutants caught, all and control draws | 85% and 70% | 86.7% and 80.0% | `make signoff-function` |
-| Cells | about 32,000 | 44,769 logic cells at TAPS 32, 44,603 at the freeze | `make synth`, runs/rtl_freeze.rst |
+| Cells | about 32,000 | 44,769 logic cells at TAPS 32 (core cells, flops included, without buffers, ties, pads and SRAMs), 48,160 with 3,310 buffers, 21 ties and 60 signal pads (the command's `synth_cells`), 44,603 logic cells at the freeze | `make synth` (cells_by_unit.txt), `signoff run --only size`, runs/rtl_freeze.rst |
 | Starting utilization | 52% | 52.7%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
 | Scan chains | 8, within 5% | 860 to 861 flops, 3 lockup latches | `make place`, runs/signoff_second.rst |
 | Scan shift through every chain, final netlist | passes | passes, 1,786 shift cycles | `make signoff`, runs/signoff_second.rst |
