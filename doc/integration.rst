@@ -2,15 +2,117 @@ Hassaleh-DEMOD integration notes
 ================================
 
 Hassaleh-DEMOD is a two-antenna W-CDMA broadcast demodulator in IHP SG13G2, delivered as a whole chip
-with its pad ring of 74 pads.
+with a ring of 74 pads.
 It takes 8-bit I/Q samples of two antennas on two ADC ports, is configured over SPI, and sends soft symbols
 of up to 16 codes on a byte-wide symbol port with a forwarded clock.
 The datapath is given in the Hassaleh-DEMOD specification, and every port and register in the
 Hassaleh-DEMOD interface.
-These notes cover what a board or a larger system must provide, and the views delivered with the chip.
+These notes give what a board and a tester must provide, the measured power and IR drop, and the views
+delivered with the layout.
 
-Supplies and pads
------------------
+The chip is not signed off.
+Every measured figure below names the run that gave it, and the run records are kept under runs/.
+The second sign-off (runs/signoff_second.rst) is the latest run on a complete layout.
+
+Pads
+----
+
+The die is 2,268.00 um square and the core 1,542.24 um square, fixed at RTL freeze.
+Each edge holds 19 pad sites, except the west edge with 17, spread evenly along the edge, and every I/O
+cell is 80 um wide and 180 um high.
+Bond pads are 70 um square, at a pitch of about 85.7 um on the north, east and south edges and 95.75 um
+on the west edge.
+The table gives the pads in order along each edge, west to east on the north and south edges and south to
+north on the east and west edges, with the centre of each bond pad from the lower left corner of the die.
+The positions are read from the final database of the first sign-off, and the floorplan of the current
+flow places every pad at the same point.
+
+.. csv-table:: Pads
+   :header: Edge, Order, Pad, Direction, Cell, x (um), y (um)
+
+   North, 1, ``clk``, in, sg13g2_IOPadIn, "363", "2,163"
+   North, 2, VDD, core supply, sg13g2_IOPadVdd, "449", "2,163"
+   North, 3, ``spi_sclk``, in, sg13g2_IOPadIn, "534", "2,163"
+   North, 4, ``spi_cs_n``, in, sg13g2_IOPadIn, "620", "2,163"
+   North, 5, ``spi_mosi``, in, sg13g2_IOPadIn, "706", "2,163"
+   North, 6, ``spi_miso``, out, sg13g2_IOPadOut16mA, "791", "2,163"
+   North, 7, VSS, core supply, sg13g2_IOPadVss, "877", "2,163"
+   North, 8, ``sym_clk``, out, sg13g2_IOPadOut16mA, "963", "2,163"
+   North, 9, ``sym_valid``, out, sg13g2_IOPadOut16mA, "1,048", "2,163"
+   North, 10, ``sym_start``, out, sg13g2_IOPadOut16mA, "1,134", "2,163"
+   North, 11, ``sym_data[0]``, out, sg13g2_IOPadOut16mA, "1,220", "2,163"
+   North, 12, ``sym_data[1]``, out, sg13g2_IOPadOut16mA, "1,305", "2,163"
+   North, 13, ``sym_data[2]``, out, sg13g2_IOPadOut16mA, "1,391", "2,163"
+   North, 14, ``sym_data[3]``, out, sg13g2_IOPadOut16mA, "1,477", "2,163"
+   North, 15, ``sym_data[4]``, out, sg13g2_IOPadOut16mA, "1,562", "2,163"
+   North, 16, ``sym_data[5]``, out, sg13g2_IOPadOut16mA, "1,648", "2,163"
+   North, 17, ``sym_data[6]``, out, sg13g2_IOPadOut16mA, "1,734", "2,163"
+   North, 18, ``sym_data[7]``, out, sg13g2_IOPadOut16mA, "1,819", "2,163"
+   North, 19, VDD, core supply, sg13g2_IOPadVdd, "1,905", "2,163"
+   East, 1, VSS, core supply, sg13g2_IOPadVss, "2,163", "363"
+   East, 2, ``adc_b_i[0]``, in, sg13g2_IOPadIn, "2,163", "449"
+   East, 3, ``adc_b_i[1]``, in, sg13g2_IOPadIn, "2,163", "534"
+   East, 4, ``adc_b_i[2]``, in, sg13g2_IOPadIn, "2,163", "620"
+   East, 5, ``adc_b_i[3]``, in, sg13g2_IOPadIn, "2,163", "706"
+   East, 6, ``adc_b_i[4]``, in, sg13g2_IOPadIn, "2,163", "791"
+   East, 7, ``adc_b_i[5]``, in, sg13g2_IOPadIn, "2,163", "877"
+   East, 8, ``adc_b_i[6]``, in, sg13g2_IOPadIn, "2,163", "963"
+   East, 9, ``adc_b_i[7]``, in, sg13g2_IOPadIn, "2,163", "1,048"
+   East, 10, VDD, core supply, sg13g2_IOPadVdd, "2,163", "1,134"
+   East, 11, ``adc_b_q[0]``, in, sg13g2_IOPadIn, "2,163", "1,220"
+   East, 12, ``adc_b_q[1]``, in, sg13g2_IOPadIn, "2,163", "1,305"
+   East, 13, ``adc_b_q[2]``, in, sg13g2_IOPadIn, "2,163", "1,391"
+   East, 14, ``adc_b_q[3]``, in, sg13g2_IOPadIn, "2,163", "1,477"
+   East, 15, ``adc_b_q[4]``, in, sg13g2_IOPadIn, "2,163", "1,562"
+   East, 16, ``adc_b_q[5]``, in, sg13g2_IOPadIn, "2,163", "1,648"
+   East, 17, ``adc_b_q[6]``, in, sg13g2_IOPadIn, "2,163", "1,734"
+   East, 18, ``adc_b_q[7]``, in, sg13g2_IOPadIn, "2,163", "1,819"
+   East, 19, VSS, core supply, sg13g2_IOPadVss, "2,163", "1,905"
+   South, 1, VDD, core supply, sg13g2_IOPadVdd, "363", "105"
+   South, 2, ``adc_a_i[0]``, in, sg13g2_IOPadIn, "449", "105"
+   South, 3, ``adc_a_i[1]``, in, sg13g2_IOPadIn, "534", "105"
+   South, 4, ``adc_a_i[2]``, in, sg13g2_IOPadIn, "620", "105"
+   South, 5, ``adc_a_i[3]``, in, sg13g2_IOPadIn, "706", "105"
+   South, 6, ``adc_a_i[4]``, in, sg13g2_IOPadIn, "791", "105"
+   South, 7, ``adc_a_i[5]``, in, sg13g2_IOPadIn, "877", "105"
+   South, 8, ``adc_a_i[6]``, in, sg13g2_IOPadIn, "963", "105"
+   South, 9, ``adc_a_i[7]``, in, sg13g2_IOPadIn, "1,048", "105"
+   South, 10, ``adc_clk``, in, sg13g2_IOPadIn, "1,134", "105"
+   South, 11, ``adc_a_q[0]``, in, sg13g2_IOPadIn, "1,220", "105"
+   South, 12, ``adc_a_q[1]``, in, sg13g2_IOPadIn, "1,305", "105"
+   South, 13, ``adc_a_q[2]``, in, sg13g2_IOPadIn, "1,391", "105"
+   South, 14, ``adc_a_q[3]``, in, sg13g2_IOPadIn, "1,477", "105"
+   South, 15, ``adc_a_q[4]``, in, sg13g2_IOPadIn, "1,562", "105"
+   South, 16, ``adc_a_q[5]``, in, sg13g2_IOPadIn, "1,648", "105"
+   South, 17, ``adc_a_q[6]``, in, sg13g2_IOPadIn, "1,734", "105"
+   South, 18, ``adc_a_q[7]``, in, sg13g2_IOPadIn, "1,819", "105"
+   South, 19, VSS, core supply, sg13g2_IOPadVss, "1,905", "105"
+   West, 1, VSS, core supply, sg13g2_IOPadVss, "105", "368"
+   West, 2, ``scan_in[0]``, in, sg13g2_IOPadIn, "105", "464"
+   West, 3, ``scan_in[1]``, in, sg13g2_IOPadIn, "105", "559"
+   West, 4, ``scan_in[2]``, in, sg13g2_IOPadIn, "105", "655"
+   West, 5, ``scan_in[3]``, in, sg13g2_IOPadIn, "105", "751"
+   West, 6, VDD, core supply, sg13g2_IOPadVdd, "105", "847"
+   West, 7, IOVSS, pad ring supply, sg13g2_IOPadIOVss, "105", "942"
+   West, 8, ``rst_n``, in, sg13g2_IOPadIn, "105", "1,038"
+   West, 9, ``test_mode``, in, sg13g2_IOPadIn, "105", "1,134"
+   West, 10, ``scan_en``, in, sg13g2_IOPadIn, "105", "1,230"
+   West, 11, IOVDD, pad ring supply, sg13g2_IOPadIOVdd, "105", "1,326"
+   West, 12, VSS, core supply, sg13g2_IOPadVss, "105", "1,421"
+   West, 13, ``scan_in[4]``, in, sg13g2_IOPadIn, "105", "1,517"
+   West, 14, ``scan_in[5]``, in, sg13g2_IOPadIn, "105", "1,613"
+   West, 15, ``scan_in[6]``, in, sg13g2_IOPadIn, "105", "1,709"
+   West, 16, ``scan_in[7]``, in, sg13g2_IOPadIn, "105", "1,804"
+   West, 17, VDD, core supply, sg13g2_IOPadVdd, "105", "1,900"
+
+The 60 signal pads are the kit's 3.3 V cells: sg13g2_IOPadIn for the 48 inputs and sg13g2_IOPadOut16mA for
+the 12 outputs.
+No pad is bidirectional, and no output is ever put into a high-impedance state.
+Inputs that a mode does not use are still inputs and must be driven: ``scan_in[7:0]``, ``test_mode`` and
+``scan_en`` are tied low on a board for functional use.
+
+Supplies
+--------
 
 .. list-table::
    :header-rows: 1
@@ -20,35 +122,26 @@ Supplies and pads
      - Nominal
      - Signed off at
    * - VDD, core
-     - 6
+     - 6, two on the north and west edges, one on the east and south edges
      - 1.2 V
-     - 1.08 V (125 C) to 1.32 V (-40 C)
+     - 1.08 V (125 C, slow) to 1.32 V (-40 C, fast), power and IR drop at 1.2 V (25 C, typical)
    * - VSS, core ground
-     - 6
+     - 6, two on the east and west edges, one on the north and south edges
      - 0 V
      -
    * - IOVDD, pad ring
-     - 1
+     - 1, west edge
      - 3.3 V
      - 3.0 V to 3.6 V
    * - IOVSS, pad ring ground
-     - 1
+     - 1, west edge
      - 0 V
      -
 
-The core supply pads are spread over all four edges, and both I/O supply pads are on the west edge.
-The 60 signal pads are the kit's 3.3 V cells, sg13g2_IOPadIn for the 48 inputs and sg13g2_IOPadOut16mA for
-the 12 outputs.
-No pad is bidirectional, and no output is ever put into a high-impedance state.
-The pad order on each edge is given in the specification, section Pads and floorplan.
-
-The die is 2,268.00 um square and the core 1,542.24 um square, as fixed at RTL freeze (specification,
-section Pads and floorplan).
-Bond pads are 70 um square at a pitch of 85.7 um on the north, east and south edges, and 95.75 um on the
-west edge.
-
-The functional peak is estimated at 70 mW, about 58 mA from VDD at 1.2 V, and shift at 10 to 15 mW.
-The I/O supply current depends on the board load of the 12 outputs.
+The core pads feed a ring on TopMetal1 and TopMetal2 around the core.
+The functional peak of 75.5 mW (second sign-off) is about 63 mA at 1.2 V, or about 10 mA for each VDD
+pad if the pads share it evenly.
+The I/O supply current depends on the board load of the 12 outputs, which sign-off takes as 10 pF each.
 
 Clocks
 ------
@@ -61,10 +154,10 @@ Clocks
      - Frequency
      - Notes
    * - ``clk``
-     - north edge, northwest corner
+     - north edge, first pad from the northwest corner
      - 120 MHz in func and bist, 25 MHz in shift and capture
-     - core clock. Its falling edge clocks half of the flops in shift and capture, so its duty cycle is
-       50% there.
+     - core clock. In shift and capture its falling edge clocks half of the flops, so its duty cycle must
+       be 50% there.
    * - ``adc_clk``
      - south edge, between ``adc_a_i`` and ``adc_a_q``
      - 7.68 MHz
@@ -79,19 +172,20 @@ Clocks
      - high for two core cycles
 
 The three input clocks are asynchronous to each other, and any phase between them is allowed.
-Sign-off applies 250 ps of setup uncertainty and 50 ps of hold uncertainty to every clock, which must also
-hold the jitter of its source.
+Sign-off applies 250 ps of setup uncertainty and 50 ps of hold uncertainty to every clock, and this must
+also cover the jitter of its source.
 The front end takes a sample pair at most every 14 core cycles, so ``adc_clk`` must stay below 8.57 MHz on
 average, or the input FIFO fills and drops pairs (STATUS.FIFO_OVERFLOW).
-The code timing loop of the chip follows the small offset between the ADC sample clock and the received
-chip rate.
-
 Register reads over SPI need ``clk`` to be running, and return 0 without it.
+
+Inside the chip, each clock must reach its registers within 3.5 ns of its pad edge, with at most 0.6 ns of
+skew on one edge.
+The latest measure is in the list of what is not signed off, below.
 
 Board timing
 ------------
 
-The ports are timed at the pads as below, with 10 pF of board load on every output.
+Every input is timed as driven by a board buffer (sg13g2_buf_4) and every output into 10 pF.
 A heavier load takes from the budgets in the specification, section Interface timing, which also derives
 the margins inside the chip.
 
@@ -99,111 +193,468 @@ the margins inside the chip.
    :header-rows: 1
 
    * - Ports
+     - Reference edge at the pads
      - The board must
    * - ``adc_a_i``, ``adc_a_q``, ``adc_b_i``, ``adc_b_q``
-     - change the data only between 0 and 52 ns after a rising edge of ``adc_clk`` at the pads
+     - rising edge of ``adc_clk``
+     - change the data only between 0 and 52 ns after the edge
    * - ``spi_cs_n``, ``spi_mosi``
-     - change them only between 0 and 20 ns after a falling edge of ``spi_sclk`` at the pads
+     - falling edge of ``spi_sclk``
+     - change them only between 0 and 20 ns after the edge
    * - ``spi_miso``
-     - take each bit at the rising edge after the one that launches it, with at most 25 ns of board delay
-       and setup, and no hold after that edge
+     - rising edge of ``spi_sclk``
+     - take each bit at the rising edge after the one that launches it, within 25 ns of board delay and
+       setup, with no hold after the edge
    * - ``sym_valid``, ``sym_start``, ``sym_data``
-     - take each byte at the rising edge of ``sym_clk``, with at most 15 ns of setup and board skew, and
-       no hold after that edge
+     - rising edge of ``sym_clk``
+     - take each byte at the rising edge of ``sym_clk``, within 15 ns of board skew and setup, with no hold
+       after the edge
 
-Reset and start-up
-------------------
+.. list-table:: Output port slack, worst over the outputs
+   :header-rows: 1
 
-``rst_n`` is asserted asynchronously and must stay low for at least 420 ns while ``clk`` and
-``adc_clk`` run, so it is held low until both supplies are up and both clocks have started.
-Its release passes a two-stage synchronizer in the core domain and in the ADC domain.
-An SPI frame that is in progress when ``rst_n`` rises is ignored, so the first frame must start after the
-release.
-After the reset the datapath and the ADC capture stay in reset until software releases them, and the
-sequence that loads and starts the chip is given in the interface description, section Starting the chip.
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Run
+   * - func and bist
+     - slow
+     - 8.586 (``sym_data[7]``)
+     - 6.099 (``spi_miso``)
+     - first sign-off
+   * - func and bist
+     - fast
+     - 9.319 (``sym_data[7]``)
+     - 2.288 (``spi_miso``)
+     - first sign-off
+   * - shift and capture
+     - slow
+     - 4.857 (``spi_miso``)
+     - 7.684 (``sym_data[6]``)
+     - first sign-off
+   * - shift and capture
+     - fast
+     - 10.599 (``spi_miso``)
+     - 3.031 (``sym_data[6]``)
+     - first sign-off
 
-Test access
------------
+The second sign-off kept no figure for each port.
+Its registers at the ports of each clock were within the command's skew bound of each other (port skew,
+check clocks).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Minimum length
+     - Released
+   * - Chip
+     - ``rst_n`` low, asynchronously
+     - 420 ns, with ``clk`` and ``adc_clk`` running
+     - through a two-stage synchronizer in the core and the ADC domain
+   * - Datapath
+     - CTRL.DP_RESET, or a running BIST
+     - one SPI frame
+     - by writing CTRL.DP_RESET to 0
+   * - ADC
+     - CTRL.ADC_RESET
+     - three ``adc_clk`` periods
+     - by writing CTRL.ADC_RESET to 0, synchronized into the ADC domain
+   * - SPI frame
+     - ``spi_cs_n`` high, or the chip reset
+     - one ``spi_sclk`` period
+     - at the falling edge of ``spi_cs_n``
+
+At power-up ``rst_n`` is held low until both supplies are up and ``clk`` and ``adc_clk`` run, then for at
+least 420 ns more.
+An SPI frame in progress when ``rst_n`` rises is ignored, so the first frame starts after the release.
+After the chip reset, CTRL.DP_RESET and CTRL.ADC_RESET are 1.
+Software loads the scrambling code and phase, the code table, the gains and the tap coefficients, waits for
+STATUS.CODE_READY, and clears DP_RESET and then ADC_RESET (interface description, section Starting the
+chip).
+A reset of one domain leaves the others running, and no port accepts a transfer while the logic behind it
+is in reset.
+
+Modes and constraints
+---------------------
+
+Each mode has its own constraint file, delivered with the views.
+The files read the constraints that they share from the same folder, so they are kept together.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
+     - Constraints
      - ``test_mode``
      - ``scan_en``
      - ``clk``
-     - Other pins
+     - Use
    * - func
+     - demod_chip_func.sdc
      - 0
      - 0
-     - 120 MHz
-     -
+     - 8.333 ns
+     - normal operation
    * - bist
+     - demod_chip_bist.sdc, the functional constraints as they stand
      - 0
      - 0
-     - 120 MHz
-     - BIST started and read over SPI
+     - 8.333 ns
+     - memory BIST under SPI control, datapath held in reset
    * - shift
+     - demod_chip_shift.sdc
      - 1
      - 1
-     - 25 MHz
-     - ``adc_clk`` and ``spi_sclk`` held low
+     - 40 ns
+     - scan load and unload
    * - capture
+     - demod_chip_capture.sdc
      - 1
      - 0
-     - 25 MHz
-     - ``adc_clk`` and ``spi_sclk`` held low
+     - 40 ns
+     - stuck-at capture
 
-Every flip-flop is on one of eight scan chains.
-The chains start at ``scan_in[7:0]`` on the west edge and end on ``sym_data[7:0]``, which carry the scan
-outputs while ``test_mode`` is 1.
-While ``test_mode`` is 1 the flops of the ADC and SPI domains run on ``clk``, and every reset comes
-directly from ``rst_n``.
-The tester changes its inputs 5 to 15 ns after the rising edge of ``clk`` and strobes the outputs 5 ns
-before the next rising edge.
-``test_mode`` and ``scan_en`` are static within a mode.
-``test_mode`` moves two of the four shift groups between the rising and the falling edge of ``clk``, which
-can give them a spurious edge, so it is changed only while ``rst_n`` is low.
-After test, ``rst_n`` is asserted for its minimum length with ``test_mode`` low before functional use.
+demod_chip_func.sdc reads demod_chip_flow.sdc, which holds the clocks, port delays and crossing bounds of
+func and bist.
+demod_chip_shift.sdc and demod_chip_capture.sdc read demod_chip_scan.sdc, which holds those of the test
+modes.
+The sign-off times every mode at the slow, typical and fast corners.
 
-The chain description lists every cell of every chain in order, with its shift group and clock edge, and
-the lockup latches where a chain passes from a rising to a falling group.
+The constraints hold some pins at a constant value (case analysis), and a board or tester must keep them
+there for the timing to stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Held by the constraints
+     - What the board or tester provides
+   * - func, bist
+     - ``test_mode`` at 0, ``scan_en`` at 0, ``scan_in[7:0]`` at 0
+     - the three tied low
+   * - shift, capture
+     - ``test_mode`` at 1
+     - ``test_mode`` high for the whole test, changed only while ``rst_n`` is low, since it moves G1 and
+       G3 to the falling edge and can give them a spurious edge
+   * - shift, capture
+     - ``adc_clk`` and ``spi_sclk`` at 0
+     - both held low, since in test the ADC and SPI domains run from the branches of G0 and G3 and these
+       pads reach only the deselected inputs of the test clock muxes
+   * - shift
+     - ``scan_en`` at 1
+     - ``scan_en`` high through the whole load and unload
+   * - capture
+     - ``scan_en`` at 0
+     - ``scan_en`` low for the capture cycles
+
+``scan_en`` is held constant in every mode, so the sign-off does not time its change between shift and
+capture.
+The flow times it as an input 4 ns after the rising edge of ``clk`` at the functional period, which leaves
+its tree about 4 ns.
+A tester that changes ``scan_en`` within its input window, 5 to 15 ns after the rising edge, leaves at
+least 5 ns before the next falling edge.
+
+In shift and capture the tester drives ``scan_in``, the ADC data and the SPI inputs between 5 and 15 ns
+after the rising edge of ``clk`` and strobes every output 5 ns before the next rising edge.
+The 5 ns start keeps the inputs of the rising groups clear of the clock insertion without delay cells, and
+the 15 ns end leaves the falling groups about 5 ns of setup after the pad.
+``rst_n`` reaches every reset pin directly in the test modes, bypassing the synchronizers, and its paths
+are bounded at 8 ns like a crossing rather than timed against ``clk``.
+
+Scan test
+---------
+
+Every flip-flop but one is on one of eight scan chains.
+Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``sym_data[n]`` on the north edge, which carry the
+scan outputs while ``test_mode`` is 1.
+The SPI frame guard stays off the chains, because its output clears the SPI bit counter and shift register.
+The flops form four shift groups, G0 and G2 on the rising and G1 and G3 on the falling edge of ``clk`` in
+the test modes.
+Every chain starts and ends in a rising group, and passes a lockup latch where it goes from a rising to a
+falling group.
+The SRAMs are outside the chains, and their wrappers hold every enable low while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Flops on the chains
+     - 6,884, chains of 860 to 861 flops (0.12% apart against 5%)
+     - second sign-off, ``make place``
+   * - Lockup latches
+     - 3
+     - second sign-off, scan shift simulation
+   * - Shift clock
+     - 25 MHz, 34.4 us for one chain load of 861 cycles
+     -
+   * - Shift through every chain on the final netlist
+     - passes, 1,786 shift cycles
+     - second sign-off, scan shift simulation
+
+The test sequence is:
+
+#. Set ``test_mode`` to 1 while ``rst_n`` is low, hold ``adc_clk`` and ``spi_sclk`` low, then release
+   ``rst_n``.
+#. Raise ``spi_cs_n`` once to clear the frame guard, then hold it low.
+#. With ``scan_en`` at 1, shift a pattern in at 25 MHz, 861 cycles.
+#. With ``scan_en`` at 0, apply the capture cycles.
+#. With ``scan_en`` at 1, shift the response out on ``sym_data[7:0]`` while the next pattern shifts in.
+#. After test, assert ``rst_n`` for its minimum length with ``test_mode`` low before functional use.
+
+The chain description lists every cell of every chain in order, with its shift group, clock edge and
+place, and the lockup latches at the group crossings.
+It is generated from the final database by scripts/chain_description.py and delivered with the views.
 A pattern generator reads it with the final netlist.
 
-The SRAM macros are outside the chains, and their wrappers hold them disabled while ``test_mode`` is 1.
-They are tested by the memory BIST, started over SPI by BIST_CTRL, with one done and one fail flag for each
-macro in BIST_DONE and BIST_FAIL.
-A run takes 23,040 core cycles and a few for each macro, about 0.19 ms at 120 MHz.
+Memory BIST
+-----------
+
+The SRAMs are tested by the memory BIST in the bist mode, with the functional clocks and pins.
+It runs March C- on one macro at a time, in the order tap banks 0 to 3, input chip buffers A and B,
+despreading buffers 0 and 1, symbol buffer, which is also the bit order of BIST_DONE and BIST_FAIL.
+
+#. Release the chip reset, with ``clk`` at 120 MHz.
+#. Write 1 to BIST_CTRL (address 0x13) bit 0.
+#. Poll BIST_CTRL bit 0, or STATUS.BIST_BUSY, until it reads 0. A run takes 23,040 core cycles and a few
+   for each macro, about 0.19 ms.
+#. Read BIST_DONE (0x14) and BIST_FAIL (0x15). A macro passes when its BIST_DONE bit is 1 and its BIST_FAIL
+   bit is 0.
+
+While the BIST runs, the datapath is held in reset and tap writes are rejected.
 The BIST overwrites every macro, so the tap coefficients must be loaded again after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Every bench run on the synthesized and the final netlist, BIST included
+     - 24 of 24 pass, the BIST run ending with BIST_DONE 0x1FF and BIST_FAIL 0
+     - second sign-off, ``signoff`` gatesim
+
+Power
+-----
+
+Power is measured at the typical corner (1.20 V, 25 C) with the kit's typical Liberty of the standard
+cells, pads and SRAMs, on the extracted final layout.
+The functional peak takes its activity from the testbench's sustained workload run (both antennas, 16
+codes, tap update running), which annotates every pin of the final netlist, and shift from the scan
+shift simulation of the final netlist.
+The functional run has no cell delays, so its figure leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Corner
+     - Power (mW)
+     - Of which pads (mW)
+     - Run
+   * - Functional peak
+     - typical
+     - 75.5
+     -
+     - second sign-off, ``signoff`` power
+   * - Functional peak
+     - typical
+     - 75.0
+     - 4.8
+     - first sign-off, ``signoff`` power
+   * - Shift
+     - typical
+     - 48.6
+     - 9.6
+     - second sign-off, scripts/check_ir_shift.tcl
+   * - Shift
+     - typical
+     - 48.1
+     - 9.5
+     - first sign-off, scripts/check_ir_shift.tcl
+   * - Either
+     - slow, fast
+     - not measured
+     -
+     -
+
+In the first sign-off the functional 75.0 mW split into 34.4 mW of clock network, 19.0 mW of
+sequential cells, 6.5 mW of combinational cells, 10.3 mW in the SRAMs and 4.8 mW in the pads, with
+16 uW of leakage.
+The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
+Shift draws three to five times its estimate, and a fifth of it is in the pads.
+
+IR drop
+-------
+
+The static drop is solved for each rail with the supply pads as ideal sources at their pins, from the
+power of each workload at the typical corner.
+The limit is 2% of 1.2 V at 1.25 times the workload's power, which is 1.6% at its own power.
+The functional workload is solved by the sign-off's ir check and shift by scripts/check_ir_shift.tcl
+(``make check-ir-shift``), since the sign-off takes its activity only from a bench run.
+Both leave out the current of the pads themselves, which the pad ring carries straight to the supply pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Run
+   * - Functional peak
+     - 75.5
+     - 0.36%
+     - 0.37%
+     - second sign-off, ``signoff`` ir
+   * - Functional peak
+     - 75.0
+     - 3.77 mV, 0.31%
+     - 3.85 mV, 0.32%
+     - first sign-off, ``signoff`` ir
+   * - Shift
+     - 48.6
+     - 1.84 mV, 0.153%
+     - 1.82 mV, 0.152%
+     - second sign-off, scripts/check_ir_shift.tcl
+   * - Shift
+     - 48.1
+     - 1.80 mV, 0.150%
+     - 1.70 mV, 0.142%
+     - first sign-off, scripts/check_ir_shift.tcl
+
+.. list-table:: Worst points, first sign-off
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Place (um)
+     - Pin
+   * - Functional peak
+     - VDD
+     - (1,291.92, 1,433.13)
+     - u_core/u_eq/delaybuf_1_tree_g1
+   * - Functional peak
+     - VSS
+     - (1,112.40, 1,103.37)
+     - u_core/u_crt/clock_balance_g17939
+   * - Shift
+     - VDD
+     - (1,146.00, 1,009.26)
+     - Metal1 followpin at a filler, FILLER_171_1631/VDD
+   * - Shift
+     - VSS
+     - (1,112.40, 1,103.37)
+     - Metal1 at u_core/u_crt/clock_balance_g17939/VSS
+
+Both workloads peak near the core centre (1,134, 1,134), where the four group trees start.
+The SRAMs enter the solve as their LEF abstracts, with each macro's current drawn at its supply pins,
+so the drop inside a macro is not included, and for the SRAM arrays these figures are estimates.
+
+scripts/check_ir_shift.tcl writes a drop map of both rails on one colour scale
+(build/checks/ir_shift/drop_map.png), marks the worst pin of each rail and names it in its report.
+The sign-off's ir check leaves the voltage at every supply pin in build/signoff/demod_chip/ir/VDD.voltage.csv
+and VSS.voltage.csv, and names the worst pin of each rail in report.json (items drop/VDD and drop/VSS of the
+check ir).
+scripts/ir_picture.py draws the same map from those files::
+
+   python3 scripts/ir_picture.py ir_functional.png --die 0 0 2268 2268 \
+     --rail VDD 1.2 build/signoff/demod_chip/ir/VDD.voltage.csv \
+     --rail VSS 0 build/signoff/demod_chip/ir/VSS.voltage.csv
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout with the final layout.
+``make gds views`` builds these views from a clean checkout into build/flow/results/demod_chip/, and
+``make signoff`` builds them and runs the sign-off on them.
 They are build products and are not kept in the repository.
-The flow reaches detailed placement so far, so none of them has been built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the final layout with seal ring and metal fill, macros and pad cells merged
-   * - LEF
-     - the abstract of the chip: outline, bond pad pins and blockages
-   * - Liberty
-     - a timing model of the chip at its pads, at the slow and fast corners
+     - final.gds
+     - the final layout with seal ring and metal, Activ and GatPoly fill, macros and pad cells merged
    * - Netlist
+     - final.v
      - the final Verilog netlist, with pad cells, scan chains and clock tree
    * - SPEF
-     - parasitics extracted from the final layout, for each corner
+     - final.spef
+     - parasitics of the final layout, extracted once with the kit's nominal rules
+   * - LEF
+     - demod_chip.lef
+     - the abstract of the chip: outline, bond pad pins and blockages
+   * - Liberty
+     - demod_chip_slow.lib, demod_chip_typical.lib, demod_chip_fast.lib
+     - a timing model of the chip at its pads under the functional constraints, one corner each
    * - SDC
-     - one constraint set for each mode: ``demod_chip_func.sdc``, ``demod_chip_shift.sdc``,
-       ``demod_chip_capture.sdc`` and ``demod_chip_bist.sdc``
-   * - IR-drop results
-     - static drop on VDD and VSS for the functional peak and for shift, each at 1.25 times its power
+     - constraints/
+     - every constraint file of the four modes, with the two files that they read
    * - Chain description
+     - with the views
      - every cell of every chain in order, with its group and edge
+   * - IR results
+     - build/checks/ir_shift/, build/signoff/demod_chip/ir/
+     - static drop on VDD and VSS for shift and for the functional peak, with the drop map of shift
    * - BIST simulation
+     - build/signoff/demod_chip/gatesim/
      - the memory BIST run on the final netlist, passing on all nine macros
+
+The Liberty views are written by ``write_timing_model`` with the functional constraints, which model
+each input as driven by the board buffer, so every arc from an input pad, ``clk`` included, contains that
+buffer's delay.
+Each view takes the standard cell, pad and SRAM Liberty of its own corner.
+
+What is not signed off
+----------------------
+
+The second sign-off ended with SIGNOFF FAIL.
+Every miss stands in signoff/pending with its figure, and the table gives them as that run measured them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Second sign-off
+   * - Setup, func, slow corner
+     - no negative slack
+     - -2.924 ns on 379 endpoints, mostly in the pilot loops
+   * - Hold
+     - no negative slack
+     - -0.026 ns (func, fast), -0.074 ns (shift, fast)
+   * - Setup, shift, from ``rst_n``
+     - no negative slack
+     - -0.049 ns on 8 endpoints
+   * - Clock pin slew, typical corner
+     - 150 ps
+     - 341 ps on 23 of 6,888 pins, in the gated tree of the descrambler
+   * - Clock insertion and skew (scripts/check_clocks.tcl)
+     - 3.5 ns and 0.6 ns
+     - up to 3.793 ns (falling groups in shift), skew 0.951 ns at the slow and 0.674 ns at the fast corner
+   * - Slew, capacitance and fanout, slow corner
+     - Liberty limits, fanout 8
+     - 457 slew, 163 capacitance and 1 fanout misses, worst the ``test_mode`` pad output at 3.961 ns
+   * - Antenna
+     - kit ratio
+     - 26 nets, ratio up to 518
+   * - Top routing layer
+     - TopMetal1
+     - a fault of the command: it counts the 70 um TopMetal2 bond pads of the signal ports as signal
+       wiring, while no routed wire lies above TopMetal1
+
+The ECO stage, which repairs slew, capacitance, hold and setup on the extracted wires, was not applied
+to the signed-off database.
+The shift workload's IR drop is measured by the project's own script in place of the sign-off, for the
+reason given above.
+Power and IR drop are measured at the typical corner only.
