@@ -371,8 +371,8 @@ Scan test
 ---------
 
 Every flip-flop but one is on one of eight scan chains.
-Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``sym_data[n]`` on the north edge, which carry the
-scan outputs while ``test_mode`` is 1.
+Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``sym_data[n]`` on the north edge, since the
+symbol port pads carry the scan outputs while ``test_mode`` is 1.
 The SPI frame guard stays off the chains, because its output clears the SPI bit counter and shift register.
 The flops form four shift groups, G0 and G2 on the rising and G1 and G3 on the falling edge of ``clk`` in
 the test modes.
@@ -479,15 +479,14 @@ The functional run has no cell delays, so its figure leaves glitch power out.
      - 48.1
      - 9.5
      - first sign-off, scripts/check_ir_shift.tcl
-   * - Either
+   * - Both
      - slow, fast
      - not measured
      -
      -
 
-In the first sign-off the functional 75.0 mW split into 34.4 mW of clock network, 19.0 mW of
-sequential cells, 6.5 mW of combinational cells, 10.3 mW in the SRAMs and 4.8 mW in the pads, with
-16 uW of leakage.
+In the first sign-off the functional 75.0 mW was 34.4 mW in the clock network, 19.0 mW in sequential
+cells, 6.5 mW in combinational cells, 10.3 mW in the SRAMs and 4.8 mW in the pads, with 16 uW of leakage.
 The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
 Shift draws three to five times its estimate, and a fifth of it is in the pads.
 
@@ -548,13 +547,13 @@ Both leave out the current of the pads themselves, which the pad ring carries st
    * - Shift
      - VDD
      - (1,146.00, 1,009.26)
-     - Metal1 followpin at a filler, FILLER_171_1631/VDD
+     - FILLER_171_1631/VDD, Metal1 followpin
    * - Shift
      - VSS
      - (1,112.40, 1,103.37)
-     - Metal1 at u_core/u_crt/clock_balance_g17939/VSS
+     - u_core/u_crt/clock_balance_g17939/VSS, Metal1
 
-Both workloads peak near the core centre (1,134, 1,134), where the four group trees start.
+Both workloads peak within 350 um of the core centre (1,134, 1,134), where the four group trees start.
 The SRAMs enter the solve as their LEF abstracts, with each macro's current drawn at its supply pins,
 so the drop inside a macro is not included, and for the SRAM arrays these figures are estimates.
 
@@ -657,4 +656,5 @@ The ECO stage, which repairs slew, capacitance, hold and setup on the extracted 
 to the signed-off database.
 The shift workload's IR drop is measured by the project's own script in place of the sign-off, for the
 reason given above.
-Power and IR drop are measured at the typical corner only.
+Power and IR drop are measured at the typical corner only, and the change of ``scan_en`` between shift
+and capture is not timed by the sign-off.
