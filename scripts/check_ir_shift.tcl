@@ -7,6 +7,8 @@ proc setting {name default} {
 
 set work_dir [setting IR_WORK build/checks/ir_shift]
 file mkdir $work_dir
+set picture $work_dir/drop_map.png
+file delete -force $picture
 set report [open [setting IR_REPORT $work_dir/report.txt] w]
 
 proc note {line} {
@@ -45,6 +47,13 @@ if {$parasitics ni {spef estimate}} {
 }
 if {$parasitics eq "spef" && ![file exists $spef]} {
   fail "$spef is missing"
+}
+
+# the drop map is drawn with NumPy
+set python [setting IR_PYTHON [setting PYTHON_EXE python3]]
+set picture_script [file join [file dirname [info script]] ir_picture.py]
+if {[catch {exec $python -c "import numpy" 2>@1} message]} {
+  fail "$python with NumPy is needed for the drop map: $message"
 }
 
 # drop limit at the workload power itself
@@ -249,7 +258,7 @@ foreach {net master feed_volts} [list VDD sg13g2_IOPadVdd $supply_volts VSS sg13
     set drop [expr {$feed_volts == 0.0 ? $volts : $feed_volts - $volts}]
     set place [expr {[dict exists $core_insts $instance] ? "core" : "ring"}]
     if {$drop > [lindex [dict get $worst $place] 0]} {
-      dict set worst $place [list $drop "$instance/$terminal at ($x, $y)"]
+      dict set worst $place [list $drop "$instance/$terminal on $layer at ($x, $y)"]
     }
   }
   close $handle
@@ -267,6 +276,19 @@ foreach {net master feed_volts} [list VDD sg13g2_IOPadVdd $supply_volts VSS sg13
   note [format "pad ring %s: %.2f mV at %s" $net [expr {1000.0 * $ring_volts}] $ring_pin]
   if {$verdict eq "FAIL"} {
     lappend failures [format "%s drops %.3f%%, over %.3f%%" $net $drop_pct $limit_pct]
+  }
+}
+
+# drop map of both rails on one scale
+set die [$block getDieArea]
+if {[catch {exec $python $picture_script $picture \
+      --die [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+      [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}] \
+      --rail VDD $supply_volts $work_dir/voltage_VDD.csv --rail VSS 0.0 $work_dir/voltage_VSS.csv 2>@1} message]} {
+  lappend failures "the drop map was not drawn: $message"
+} else {
+  foreach line [split $message \n] {
+    note "picture $line"
   }
 }
 
