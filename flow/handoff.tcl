@@ -4,8 +4,8 @@ source flow/load.tcl
 set corner $::env(HANDOFF_CORNER)
 set result_dir $build_dir/results/$design
 
-# the typical corner is not among the flow's views: each slow library is swapped for the kit's
-# typical one of the same cell set (stdcell and IO from the flow platform, SRAM from the kit)
+# the flow's views name no typical libraries, so each slow one is swapped for the kit's typical one of
+# the same cells (standard cells and pads from the flow platform, SRAMs from the kit)
 switch -- $corner {
   slow -
   fast {
