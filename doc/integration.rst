@@ -239,9 +239,9 @@ the margins inside the chip.
      - 3.031 (``sym_data[6]``)
      - first sign-off
 
-The second sign-off kept no figure for each port.
-Its registers at the ports of each clock were within the command's skew bound of each other (port skew,
-check clocks).
+The record of the second sign-off gives no figure for each port.
+In that run the registers at the ports of each clock were within the command's skew bound of each other
+(port skew, check clocks).
 
 Resets
 ------
@@ -450,6 +450,7 @@ The functional peak takes its activity from the testbench's sustained workload r
 codes, tap update running), which annotates every pin of the final netlist, and shift from the scan
 shift simulation of the final netlist.
 The functional run has no cell delays, so its figure leaves glitch power out.
+The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast power has been measured.
 
 .. list-table::
    :header-rows: 1
