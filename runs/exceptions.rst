@@ -5,11 +5,12 @@ The sign-off command's exceptions check counts 21 exceptions in the constraints 
 14 path exceptions and the 7 case analyses.
 Its figure ``excepted_endpoints`` adds up, over the modes, the endpoints that each path exception covers
 at the slow corner.
-The second sign-off gave 26,892 (runs/signoff.csv) and kept no split by exception.
+The second sign-off gave 26,892 (runs/signoff.csv), and its output folder, which held the split, is no
+longer available.
 The split below is read from the first sign-off's timing audit (``timing/MODE/slow_1p08V_125C/audit.tsv``
 beside its report.json), which ran the same constraint files and gave 26,332.
 Since the constraint files are the same, the 560 more endpoints of the second sign-off come from its
-netlist (the combiner stage adds 134 flops), and their split was not recorded.
+netlist (the combiner stage adds 134 flops).
 
 Path exceptions
 ---------------
