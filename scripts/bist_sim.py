@@ -183,8 +183,10 @@ def compile_bench(args, work):
     return binary
 
 
-def simulate(binary, work, name, stuck, timeout):
+def simulate(binary, work, name, stuck, limit_ns, timeout):
     plusargs = [f"+stuck={stuck}"] if stuck is not None else []
+    if limit_ns is not None:
+        plusargs.append(f"+limit_ns={limit_ns}")
     log_path = os.path.join(work, f"{name}.log")
     seconds = run(["vvp", "-n", binary] + plusargs, log_path, timeout)
     with open(log_path) as handle:
@@ -224,7 +226,7 @@ def simulate(binary, work, name, stuck, timeout):
         problems.append("the bench says PASS with a macro missing or failing")
     if len(results) != len(MACROS) and not problems:
         problems.append(f"{len(results)} of {len(MACROS)} macro lines in {log_path}")
-    summary = [line for line in lines if line.startswith(("mode:", "stuck:", "BIST REGISTERS", "BIST TIME"))]
+    summary = [line for line in lines if line.startswith(("mode:", "stuck:", "BIST REGISTERS", "BIST TIME "))]
     return results, problems, summary, seconds
 
 
@@ -265,7 +267,8 @@ def main():
     parser.add_argument("--stuck", metavar="INSTANCE", help="hold bit 0 of this macro's read data at 0")
     parser.add_argument("--selftest", action="store_true",
                         help=f"run with {SELFTEST_INSTANCE} stuck; passes only if exactly that macro fails")
-    parser.add_argument("--timeout", type=int, default=3600, help="wall seconds for each tool")
+    parser.add_argument("--limit-ns", type=float, help="simulated time for the BIST to finish, 400 us by default")
+    parser.add_argument("--timeout", type=int, default=1800, help="wall seconds for each tool")
     args = parser.parse_args()
 
     instances = [instance for _, instance, _, _ in MACROS]
@@ -278,7 +281,7 @@ def main():
 
     binary = compile_bench(args, work)
     stuck = instances.index(stuck_instance) if stuck_instance else None
-    results, problems, summary, seconds = simulate(binary, work, "simulate", stuck, args.timeout)
+    results, problems, summary, seconds = simulate(binary, work, "simulate", stuck, args.limit_ns, args.timeout)
     report(results, problems, summary, seconds, stuck_instance)
 
     failing = [MACROS[index][1] for index, result in sorted(results.items()) if not result["pass"]]
@@ -292,8 +295,8 @@ def main():
               f"expected exactly {SELFTEST_INSTANCE}")
         return 1
     if problems or failing or len(results) != len(MACROS):
-        print(f"BIST SIM FAIL: {len(failing)} of {len(MACROS)} macros fail" +
-              (f", {len(problems)} problems" if problems else ""))
+        print(f"BIST SIM FAIL: {len(results) - len(failing)} macros pass, {len(failing)} fail, "
+              f"{len(MACROS) - len(results)} have no result" + (f", {len(problems)} more problems" if problems else ""))
         return 1
     print(f"BIST SIM PASS: all {len(MACROS)} macros pass")
     return 0

@@ -163,12 +163,15 @@ module bist_tb;
     logic [15:0] status;
     realtime     start;
     realtime     busy_end;
+    realtime     limit;
     int          stuck;
     int          failing;
     bit          pass;
 
     stuck = -1;
     void'($value$plusargs("stuck=%d", stuck));
+    limit = BIST_LIMIT;
+    void'($value$plusargs("limit_ns=%f", limit));
     if (stuck >= MACROS) begin
       $display("BIST ERROR no macro %0d to give a stuck bit", stuck);
       finish_run("FAIL");
@@ -204,7 +207,7 @@ module bist_tb;
     do begin
       #(POLL_INTERVAL);
       spi_read(REG_BIST_CTRL, value);
-      if ($realtime - start > BIST_LIMIT) begin
+      if ($realtime - start > limit) begin
         $display("BIST TIMEOUT BIST_CTRL reads 0x%04h %0.0f ns after the start", value, $realtime - start);
         finish_run("FAIL");
       end

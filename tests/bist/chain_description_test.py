@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+
+import copy
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+SCRIPT = os.path.join(ROOT, "scripts", "chain_description.py")
+WORK = os.path.join(ROOT, "build", "bist", "chain_description_test")
+
+
+def flop(name, group, edge):
+    return {"name": name, "kind": "flop", "group": group, "edge": edge, "x": 0.0, "y": 0.0}
+
+
+# two short chains, one through a lockup latch from G0 to G3
+def good_chains():
+    chain_0 = [flop("u_core/a\\[0\\]$_DFF_PN0_", "G0", "rising"),
+               {"name": "scan_lockup_0_0", "kind": "lockup", "group": "G0", "edge": "open while low", "x": 0.0,
+                "y": 0.0},
+               flop("u_core/b\\[0\\]$_DFF_PN0_", "G3", "falling"),
+               flop("u_core/c\\[0\\]$_DFF_PN0_", "G0", "rising")]
+    chain_1 = [flop("u_core/d\\[0\\]$_DFF_PN0_", "G2", "rising"),
+               flop("u_core/e\\[0\\]$_DFF_PN0_", "G2", "rising")]
+    chains = []
+    for index, cells in enumerate((chain_0, chain_1)):
+        flops = [cell for cell in cells if cell["kind"] == "flop"]
+        chains.append({"index": index, "scan_in": f"scan_in[{index}]", "scan_out": f"sym_data[{index}]",
+                       "output_mux": f"u_core/u_crt/u_scan_out.gen_bit\\[{index}\\].u_mux", "length": len(flops),
+                       "lockups": len(cells) - len(flops), "crossings": 2 if index == 0 else 0, "cells": cells})
+    return {"flops": 5, "balance": 0.05, "spread": 0.2, "excluded": [], "chains": chains}
+
+
+def netlist(swap):
+    links = {0: ["scan_in_0", "a_q", "lockup_q", "b_q"], 1: ["scan_in_1", "d_q"]}
+    if swap:
+        links[0][2], links[0][3] = links[0][3], links[0][2]
+    return "\n".join([
+        "module demod_chip (scan_in, sym_data);",
+        " input [1:0] scan_in;",
+        " output [1:0] sym_data;",
+        " sg13g2_IOPadIn \\gen_bus_pads[0].u_pad_scan_in  (.p2c(scan_in_0), .pad(scan_in[0]));",
+        " sg13g2_IOPadIn \\gen_bus_pads[1].u_pad_scan_in  (.p2c(scan_in_1_pad), .pad(scan_in[1]));",
+        " sg13g2_buf_2 scan_in_buffer (.A(scan_in_1_pad), .X(scan_in_1));",
+        f" sg13g2_sdfrbpq_1 \\u_core/a[0]$_DFF_PN0_  (.Q(a_q), .SCD({links[0][0]}), .D(n0));",
+        f" sg13g2_dllrq_1 scan_lockup_0_0 (.D({links[0][1]}), .Q(lockup_q));",
+        f" sg13g2_sdfrbpq_1 \\u_core/b[0]$_DFF_PN0_  (.Q(b_q), .SCD({links[0][2]}), .D(n1));",
+        f" sg13g2_sdfrbpq_1 \\u_core/c[0]$_DFF_PN0_  (.Q(c_q), .SCD({links[0][3]}), .D(n2));",
+        f" sg13g2_sdfrbpq_1 \\u_core/d[0]$_DFF_PN0_  (.Q(d_q), .SCD({links[1][0]}), .D(n3));",
+        f" sg13g2_sdfrbpq_1 \\u_core/e[0]$_DFF_PN0_  (.Q(e_q), .SCD({links[1][1]}), .D(n4));",
+        " sg13g2_dlygate4sd3_1 hold_0 (.A(c_q), .X(c_late));",
+        " sg13g2_mux2_1 \\u_core/u_crt/u_scan_out.gen_bit[0].u_mux  (.A0(f0), .A1(c_late), .S(tm), .X(out_0));",
+        " sg13g2_mux2_1 \\u_core/u_crt/u_scan_out.gen_bit[1].u_mux  (.A0(f1), .A1(e_q), .S(tm), .X(out_1));",
+        " sg13g2_IOPadOut16mA \\gen_bus_pads[0].u_pad_sym_data  (.c2p(out_0), .pad(sym_data[0]));",
+        " sg13g2_IOPadOut16mA \\gen_bus_pads[1].u_pad_sym_data  (.c2p(out_1), .pad(sym_data[1]));",
+        "endmodule",
+        "",
+    ])
+
+
+def write(name, text):
+    path = os.path.join(WORK, name)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def run(name, chains, extra=()):
+    output = os.path.join(WORK, f"{name}.rst")
+    if os.path.exists(output):
+        os.remove(output)
+    result = subprocess.run([sys.executable, SCRIPT, output, "--chains", chains] + list(extra), cwd=ROOT,
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr, output
+
+
+def main():
+    os.makedirs(WORK, exist_ok=True)
+    good = good_chains()
+    good_path = write("good.json", json.dumps(good))
+    good_netlist = write("good.v", netlist(False))
+    swapped_netlist = write("swapped.v", netlist(True))
+    failures = []
+
+    code, text, output = run("good", good_path, ["--netlist", good_netlist])
+    names = ["u_core/a[0]$_DFF_PN0_", "scan_lockup_0_0", "u_core/b[0]$_DFF_PN0_", "u_core/e[0]$_DFF_PN0_"]
+    if code != 0 or not os.path.isfile(output):
+        failures.append(f"good input: exit {code}\n{text}")
+    else:
+        with open(output) as handle:
+            written = handle.read()
+        for name in names:
+            if f"``{name}``" not in written:
+                failures.append(f"good input: {name} is not in the description")
+        print(f"good input: exit 0, {output} lists every cell")
+
+    # bad inputs, each of which must fail with its own message
+    cases = []
+    missing_group = copy.deepcopy(good)
+    del missing_group["chains"][0]["cells"][2]["group"]
+    cases.append(("cell without group", write("missing_group.json", json.dumps(missing_group)), [], "no field group"))
+    missing_out = copy.deepcopy(good)
+    del missing_out["chains"][1]["scan_out"]
+    cases.append(("chain without scan_out", write("missing_scan_out.json", json.dumps(missing_out)), [],
+                  "no field scan_out"))
+    missing_flops = copy.deepcopy(good)
+    del missing_flops["flops"]
+    cases.append(("file without flops", write("missing_flops.json", json.dumps(missing_flops)), [], "no field flops"))
+    cases.append(("missing chain file", os.path.join(WORK, "absent.json"), [], "absent.json is missing"))
+    cases.append(("missing constraints", good_path, ["--shift", os.path.join(WORK, "absent.sdc")],
+                  "absent.sdc is missing"))
+    cases.append(("netlist with two links swapped", good_path, ["--netlist", swapped_netlist], "links differ"))
+    for label, chains, extra, message in cases:
+        code, text, output = run("bad", chains, extra)
+        if code == 0 or message not in text or os.path.exists(output):
+            failures.append(f"{label}: exit {code}, expected a failure naming '{message}'\n{text}")
+        else:
+            print(f"{label}: fails as it should, {text.strip().splitlines()[-1]}")
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        print("FAIL chain description test")
+        return 1
+    print("PASS chain description test")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
