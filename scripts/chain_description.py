@@ -356,8 +356,8 @@ def write_description(output, args, description, chains, group_edges, shift, cap
         "",
         "A pattern generator simulates this procedure edge by edge.",
         "After a capture the first shift edge is a falling one, so the last falling-group flop before each "
-        "falling-to-rising crossing takes its scan input before the rising flop behind it has shifted its "
-        "captured value out. "
+        "falling-to-rising crossing takes its scan input before the rising flop that follows it in the chain "
+        "has taken its captured value. "
         "The captured value of that flop is therefore not observed, the falling segment before it unloads one "
         "place early, and the place of the segment's first flop carries the value that the lockup latch held at R1.",
         "",
