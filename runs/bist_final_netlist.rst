@@ -67,6 +67,11 @@ Results
      - each run fails exactly its own macro, on BIST_FAIL
      - 212.1 us each
      - 28 to 33 s each
+   * - later placement, routed
+     - ``scripts/bist_sim.py --netlist NETLIST``, the netlist written from the routed database of 11:12 UTC
+     - all nine pass
+     - 212.1 us
+     - 38 s
    * - time-out
      - ``scripts/bist_sim.py --limit-ns 50000``
      - BIST TIMEOUT after 60.2 us, exit 1
@@ -85,8 +90,9 @@ No SDF was written from the extracted parasitics, so hold at the macro pins and 
 Only a stuck-at-0 on one data bit was injected; stuck-at-1, address and coupling faults were not.
 The run checks the BIST's own result and pins, not that the datapath stays in reset or that tap writes
 are rejected during the BIST, which the RTL bench tests.
-The netlist is the one in the shared build folder at the time of the run; the place, clock and route
-stages have run again since, and their final netlist was not simulated.
+The place, clock and route stages have run again since the finishing stage wrote this netlist.
+The routed database of that later placement also passed, but its ECO and finishing stages have not run,
+so its final netlist was not simulated.
 
 Chain description
 -----------------
