@@ -26,6 +26,13 @@ module pl_update_arithmetic (
   output logic             timing_idle
 );
 
+  logic [1:0][15:0]   staged_r_i;
+  logic [1:0][15:0]   staged_r_q;
+  logic [1:0][15:0]   staged_coefficient_i;
+  logic [1:0][15:0]   staged_coefficient_q;
+  logic [1:0][15:0]   staged_gradient_i;
+  logic [1:0][15:0]   staged_gradient_q;
+
   logic               job_active;
   logic               job_timing;
   logic               job_subtract;
@@ -68,6 +75,29 @@ module pl_update_arithmetic (
   logic signed [15:0] gradient_step;
   logic               gradient_round;
   logic signed [16:0] coefficient_sum;
+  logic [15:0]        coefficient_saturated;
+
+  // engine words
+  // The engines sit on both sides of the east macro stack, so their words are registered here before any
+  // logic. An engine holds them from its compute request until its own results return, which covers the
+  // one cycle of delay.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_r_i <= '0;
+      staged_r_q <= '0;
+      staged_coefficient_i <= '0;
+      staged_coefficient_q <= '0;
+      staged_gradient_i <= '0;
+      staged_gradient_q <= '0;
+    end else begin
+      staged_r_i <= engine_r_i;
+      staged_r_q <= engine_r_q;
+      staged_coefficient_i <= engine_coefficient_i;
+      staged_coefficient_q <= engine_coefficient_q;
+      staged_gradient_i <= engine_gradient_i;
+      staged_gradient_q <= engine_gradient_q;
+    end
+  end
 
   // timing squares go first, because the pass waits for them
   assign job_step = job_slot[2:1];
@@ -114,19 +144,19 @@ module pl_update_arithmetic (
       case (job_step)
         2'd0: begin
           operand_a = error_i;
-          operand_b = engine_r_i[job_engine];
+          operand_b = staged_r_i[job_engine];
         end
         2'd1: begin
           operand_a = error_q;
-          operand_b = engine_r_q[job_engine];
+          operand_b = staged_r_q[job_engine];
         end
         2'd2: begin
           operand_a = error_q;
-          operand_b = engine_r_i[job_engine];
+          operand_b = staged_r_i[job_engine];
         end
         default: begin
           operand_a = error_i;
-          operand_b = -engine_r_q[job_engine];
+          operand_b = -staged_r_q[job_engine];
         end
       endcase
     end
@@ -188,7 +218,7 @@ module pl_update_arithmetic (
     end
   end
 
-  assign sum_old_gradient = sum_quadrature ? engine_gradient_q[sum_engine] : engine_gradient_i[sum_engine];
+  assign sum_old_gradient = sum_quadrature ? staged_gradient_q[sum_engine] : staged_gradient_i[sum_engine];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,7 +235,7 @@ module pl_update_arithmetic (
   end
 
   // round_a(x) is (x >>> a) plus the last bit shifted out; the new gradient lies between G and gs, so it needs no saturation
-  assign difference_old_gradient = difference_quadrature ? engine_gradient_q[difference_engine] : engine_gradient_i[difference_engine];
+  assign difference_old_gradient = difference_quadrature ? staged_gradient_q[difference_engine] : staged_gradient_i[difference_engine];
   assign difference_shifted = difference >>> avg_shift;
   assign difference_round = avg_shift != 4'd0 && difference[5'(avg_shift) - 5'd1];
   assign gradient_sum_new = 16'(17'(difference_old_gradient) + difference_shifted + 17'(difference_round));
@@ -225,23 +255,34 @@ module pl_update_arithmetic (
   end
 
   // new coefficient
-  assign old_coefficient = gradient_quadrature ? engine_coefficient_q[gradient_engine] : engine_coefficient_i[gradient_engine];
+  assign old_coefficient = gradient_quadrature ? staged_coefficient_q[gradient_engine] : staged_coefficient_i[gradient_engine];
   assign gradient_step = new_gradient >>> mu_shift;
   assign gradient_round = mu_shift != 4'd0 && new_gradient[mu_shift - 4'd1];
   assign coefficient_sum = 17'(old_coefficient) + 17'(gradient_step) + 17'(gradient_round);
 
   always_comb begin
     if (coefficient_sum[16:15] == 2'b01) begin
-      result_coefficient = 16'h7fff;
+      coefficient_saturated = 16'h7fff;
     end else if (coefficient_sum[16:15] == 2'b10) begin
-      result_coefficient = 16'h8000;
+      coefficient_saturated = 16'h8000;
     end else begin
-      result_coefficient = coefficient_sum[15:0];
+      coefficient_saturated = coefficient_sum[15:0];
     end
   end
 
-  assign result_gradient = new_gradient;
-  assign result_load_i = gradient_valid && !gradient_quadrature ? 2'b01 << gradient_engine : 2'b00;
-  assign result_load_q = gradient_valid && gradient_quadrature ? 2'b01 << gradient_engine : 2'b00;
+  // results, registered before they cross back to the engines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_coefficient <= '0;
+      result_gradient <= '0;
+      result_load_i <= '0;
+      result_load_q <= '0;
+    end else begin
+      result_coefficient <= coefficient_saturated;
+      result_gradient <= new_gradient;
+      result_load_i <= gradient_valid && !gradient_quadrature ? 2'b01 << gradient_engine : 2'b00;
+      result_load_q <= gradient_valid && gradient_quadrature ? 2'b01 << gradient_engine : 2'b00;
+    end
+  end
 
 endmodule
