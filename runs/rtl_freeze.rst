@@ -54,8 +54,37 @@ Changes after the freeze
      - The equalizer unit bench at 32, 48 and 60 taps and in Icarus, and ``signoff run --only
        lock,design,bench,coverage,mutants``: all five passed, with the same four survivors as in
        mutants.rst
+   * - The pilot arithmetic registers the r, coefficient and gradient words of both update engines where
+       they arrive, and its result words and loads before they go back, so no logic sits on the wires
+       between an engine and the arithmetic (rtl/pl_update_arithmetic.sv).
+       This adds 228 flops (192 for the engine words, 36 for the results) and one cycle to the computation
+       of every tap, for the result register.
+       The input registers add no cycle, since an engine holds its words from its compute request until
+       its results return.
+     - The second sign-off (Second sign-off, Detailed route) missed setup by up to 2.09 ns on 98 endpoints
+       in the pilot loops, such as the path from a coefficient register of update engine 1 to the
+       multiplier of the pilot arithmetic, with the wires to engine 1 in the lanes B strip and back crossing
+       the chip within one cycle
+     - The pilot-loop unit bench at 48 taps (seeds 1 and 4), 32 and 54 taps, ``make unit-tests``, and
+       ``signoff run --only lock,design``, ``--only bench,coverage`` and ``--only mutants``: all passed.
+       In the unit bench at 48 taps the update still ends 207 chips after its block
+       (``pl_update_end_chips``, swap at 257), since its taps follow the bank cycles that the lanes leave
+       free, and the correlation pass, which shares the multiplier but not the new registers, still reads
+       until 204 chips after the block (``pl_pass_last_read_chips``, against 233).
+       The top-level workload compared all 5,268 symbol port bytes and read STATUS without UPDATE_LATE.
+       Coverage reached 94.8% of lines and 92.0% of branches, and the mutants 26 of 30 and 16 of 20, with
+       the same draw and survivors as in the mutants record.
+       No layout has been built from this RTL, so its effect on setup is not measured yet
 
 The outline stays at the frozen figures, since ``core_side`` in flow/settings.tcl now holds the
 1,542.24 um side.
 The change adds 134 flops in the flow synthesis (2,905 in the equalizer against 2,771), and the cell
 area is 704,174 um2 (``make floorplan``), 52.7% starting utilization on the same core.
+
+The pilot arithmetic's registers add 228 flops in the flow synthesis (1,632 in the pilot loops against
+1,404) and 237 logic cells there.
+The synthesis also moved the front end by -101 and the equalizer by +118 logic cells with their RTL
+unchanged, while a synthesis of the previous commit with the same settings gives the earlier figures
+exactly.
+The whole design then has 45,025 logic cells with 7,113 flops, and the cell area is 715,549 um2
+(``make floorplan``), 53.1% starting utilization on the same core.
