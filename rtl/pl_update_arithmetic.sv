@@ -78,9 +78,8 @@ module pl_update_arithmetic (
   logic [15:0]        coefficient_saturated;
 
   // engine words
-  // The engines sit on both sides of the east macro stack, so their words are registered here before any
-  // logic. An engine holds them from its compute request until its own results return, which covers the
-  // one cycle of delay.
+  // The engines sit on either side of the east macro stack, so their words are registered here before any
+  // logic. An engine holds them from its compute request until its results return, so this adds no cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_r_i <= '0;
