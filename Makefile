@@ -101,6 +101,7 @@ clean-flow:
 
 # own sign-off checks and the back end
 include scripts/checks.mk
+include scripts/bist.mk
 -include flow/backend.mk
 
 # function and model
@@ -137,4 +138,5 @@ ci:
 	  flow-selftest "$(MAKE) --no-print-directory check-flow-selftest check-floorplan-selftest" \
 	  scan-sim "$(MAKE) --no-print-directory scan-sim" \
 	  reset-x "$(MAKE) --no-print-directory check-reset-x" \
-	  utilization "$(MAKE) --no-print-directory check-utilization"
+	  utilization "$(MAKE) --no-print-directory check-utilization" \
+	  chain-description-selftest "$(MAKE) --no-print-directory chain-description-selftest"

@@ -37,7 +37,11 @@ set_output_delay -clock clk_core -max 5.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
 
 # chip reset
-# rst_n stays asynchronous to clk in the test modes, where it passes the bypassed synchronizers to every reset pin.
-# Its paths are bounded like a crossing rather than timed against clk.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n passes the bypassed synchronizers to every reset pin here, so it is a tester input on clk.
+# The tester changes it only in a cycle whose clock pulse it leaves out, 5 to 15 ns after the missing rising edge, and leaves out the next pulse too.
+# The first edge that takes the change is then the rising edge two cycles on, so recovery is timed over two cycles.
+# Removal stays at the edge before the change, which is a pulse earlier than the last one that the tester sends.
+set_input_delay -clock clk_core -max 15.0 [get_ports rst_n]
+set_input_delay -clock clk_core -min 5.0 [get_ports rst_n]
+set_multicycle_path -setup 2 -from [get_ports rst_n]
+set_multicycle_path -hold 1 -from [get_ports rst_n]

@@ -18,15 +18,28 @@ global-route: cts
 	  $(BACKEND_COMMON) --outputs $(FLOW_BUILD)/db/global_route.odb $(FLOW_BUILD)/db/route.guide \
 	  -- $(OPENROAD) flow/global_route.tcl
 
+# the routed stages are timed in every mode, on an extraction for each corner
+SCENE_INPUTS := flow/scene_report.tcl constraints/demod_chip_func.sdc constraints/demod_chip_shift.sdc \
+  constraints/demod_chip_capture.sdc constraints/demod_chip_scan.sdc
+
 route: global-route
-	@$(STAGE) route --inputs $(call STAMP,global_route) flow/route.tcl $(BACKEND_COMMON) \
-	  --outputs $(FLOW_BUILD)/db/route.odb $(FLOW_BUILD)/db/route.spef -- $(OPENROAD) flow/route.tcl
+	@$(STAGE) route --inputs $(call STAMP,global_route) flow/route.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
+	  --outputs $(FLOW_BUILD)/db/route.odb $(FLOW_BUILD)/db/route_slow.spef $(FLOW_BUILD)/db/route_fast.spef \
+	  -- bash -c "$(OPENROAD) flow/route.tcl && REPORT_STAGE=route $(OPENROAD) flow/scene_report.tcl"
 
 eco: route
-	@$(STAGE) eco --inputs $(call STAMP,route) flow/eco.tcl $(BACKEND_COMMON) \
-	  --outputs $(FLOW_BUILD)/db/eco.odb -- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco --inputs $(call STAMP,route) flow/eco.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
+	  --outputs $(FLOW_BUILD)/db/eco.odb $(FLOW_BUILD)/db/eco_slow.spef $(FLOW_BUILD)/db/eco_fast.spef \
+	  -- bash -c "$(OPENROAD) flow/eco.tcl && REPORT_STAGE=eco $(OPENROAD) flow/scene_report.tcl"
 
-finish: eco
+# a development gate on what the ECO left; the sign-off build sets ECO_GATE=off and takes the layout on
+ECO_GATE ?= on
+.PHONY: eco-gate
+eco-gate: eco
+	@grep -q '^misses: none$$' $(FLOW_BUILD)/reports/eco_scenes.txt || { grep '^misses' $(FLOW_BUILD)/reports/eco_scenes.txt; \
+	  if [ "$(ECO_GATE)" = off ]; then echo "eco gate: off, the layout goes on"; else exit 1; fi; }
+
+finish: eco-gate
 	@$(STAGE) finish --inputs $(call STAMP,eco) flow/finish.tcl $(BACKEND_COMMON) \
 	  --outputs $(FLOW_BUILD)/db/final.odb $(FINAL_RESULTS)/final.def $(FINAL_RESULTS)/final.v \
 	  -- $(OPENROAD) flow/finish.tcl
@@ -43,13 +56,14 @@ do-gds:
 	$(PYTHON_EXE) flow/fill.py $(FINAL_RESULTS)/streamed.gds $(FINAL_GDS) demod_chip
 
 # hand-off views beside the GDS: netlist and SPEF from the finishing stage, LEF, Liberty and SDC here
-HANDOFF_VIEWS := $(FINAL_RESULTS)/demod_chip.lef $(FINAL_RESULTS)/demod_chip_slow.lib $(FINAL_RESULTS)/demod_chip_fast.lib
+HANDOFF_VIEWS := $(FINAL_RESULTS)/demod_chip.lef $(FINAL_RESULTS)/demod_chip_slow.lib $(FINAL_RESULTS)/demod_chip_typical.lib \
+  $(FINAL_RESULTS)/demod_chip_fast.lib
 
 .PHONY: views
 views: finish
 	@$(STAGE) views --inputs $(call STAMP,finish) flow/handoff.tcl $(STAGE_COMMON) constraints/demod_chip_func.sdc \
 	  --outputs $(HANDOFF_VIEWS) -- bash -c "HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl && \
-	  HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl"
+	  HANDOFF_CORNER=typical $(OPENROAD) flow/handoff.tcl && HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl"
 	mkdir -p $(FINAL_RESULTS)/constraints
 	cp constraints/demod_chip_*.sdc $(FINAL_RESULTS)/constraints/
 	cp $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/reports/scan_chains.json $(FINAL_RESULTS)/
@@ -59,7 +73,8 @@ SIGNOFF_OUT ?= build/signoff/demod_chip
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_DB=$(FLOW_BUILD)/db/final.odb CHECK_INPUT=$(FLOW_BUILD)/db/final.odb \
-  CHECK_SPEF=$(FINAL_RESULTS)/final.spef
+  CHECK_SPEF=$(FINAL_RESULTS)/final.spef \
+  CHECK_SPEF_SLOW=$(FINAL_RESULTS)/final_slow.spef CHECK_SPEF_FAST=$(FINAL_RESULTS)/final_fast.spef
 
 .PHONY: signoff signoff-command scan-sim-final
 signoff-command: gds
@@ -73,10 +88,12 @@ scan-sim-final: finish
 
 # the timing gate before detailed routing is for work in progress: the sign-off build reaches a GDS
 signoff: export ROUTE_TIMING_GATE = off
+signoff: export ECO_GATE = off
 signoff:
 	@scripts/ci_steps.sh \
-	  layout "$(MAKE) --no-print-directory gds views" \
+	  layout "$(MAKE) --no-print-directory gds views chain-description" \
 	  signoff "$(MAKE) --no-print-directory signoff-command" \
+	  bist-sim "$(MAKE) --no-print-directory bist-sim" \
 	  scan-sim "$(MAKE) --no-print-directory scan-sim-final" \
 	  ir-shift "$(MAKE) --no-print-directory check-ir-shift" \
 	  clocks "$(FINAL_CHECKS) $(MAKE) --no-print-directory check-clocks" \

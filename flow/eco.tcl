@@ -1,7 +1,8 @@
 source flow/load.tcl
 source flow/clock_network.tcl
-set ::clock_tree_built 1
-open_stage route
+
+# every mode at both corners on the routed extraction, as the sign-off times them
+open_scenes route route
 
 set block [ord::get_db_block]
 set_dont_use $orfs(DONT_USE_CELLS)
@@ -10,39 +11,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+report_scenes $report_dir/eco_scenes_before.txt route
 
-# extracted parasitics, one set for both corners
-# The routing stage extracts after writing its database, because extraction drops the router's patches.
-read_spef -corner slow $db_dir/route.spef
-read_spef -corner fast $db_dir/route.spef
-
-proc worst {corner check} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]
-}
-
-report_slack $report_dir/eco_timing_before.txt route
-set setup_slack [worst slow max]
-set hold_slack [expr {min([worst slow min], [worst fast min])}]
-
-# ECO_REPAIR=off passes the routed database on unchanged, so that a layout reaches the GDS and the
-# sign-off without another detailed route
+# ECO_REPAIR=off passes the routed database on unchanged, for debugging only
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "on"}]
 if {$repair eq "off"} {
-  puts [format "eco: repair left off, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-  file copy -force $report_dir/eco_timing_before.txt $report_dir/eco_timing.txt
+  puts "eco: repair left off"
   file copy -force $db_dir/route.odb $db_dir/eco.odb
+  foreach corner {slow fast} {
+    file copy -force $db_dir/route_$corner.spef $db_dir/eco_$corner.spef
+  }
   exit 0
 }
-
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
-  puts [format "eco: nothing to fix, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-  file copy -force $report_dir/eco_timing_before.txt $report_dir/eco_timing.txt
-  file copy -force $db_dir/route.odb $db_dir/eco.odb
-  exit 0
-}
-puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses at the routed database" \
-  $setup_slack $hold_slack $electrical]
 
 # record the database before the edits
 set masters {}
@@ -52,10 +32,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# slew and capacitance on the extracted wires, then hold, then setup, by buffers and sizing only
-repair_design
+# slew, capacitance and fanout on the extracted wires, then hold in every mode, then setup, by buffers
+# and sizing only
+# Buffer removal is left out of the setup repair, since it crashes in the resizer with several modes loaded.
+repair_design -max_wire_length 800
+repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+report_scenes $report_dir/eco_scenes_repaired.txt eco-estimate
 
 # only new and resized cells move while legalizing
 set touched_cells {}
@@ -95,25 +79,25 @@ foreach net $touched_nets {
 puts "eco: [llength $touched_cells] cells and [llength $touched_nets] nets changed"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-set route_arguments [list \
-  -output_drc $report_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # rerouted long nets can break the antenna rule again
+# Each round is bounded by count and by router iterations, so that the stage ends in time.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route {*}$route_arguments
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20
   incr round
 }
+set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
 global_connect
 
 write_db $db_dir/eco.odb
+set report [open $report_dir/eco_summary.txt w]
+puts $report "cells changed [llength $touched_cells]"
+puts $report "nets rerouted [llength $touched_nets]"
+puts $report "router violations [drt::detailed_route_num_drvs]"
+puts $report "antenna violations $antennas, after $round rounds of repair"
+close $report
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $db_dir/eco.spef
-read_spef -corner slow $db_dir/eco.spef
-read_spef -corner fast $db_dir/eco.spef
-report_slack $report_dir/eco_timing.txt eco
+extract_corners $db_dir eco

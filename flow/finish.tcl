@@ -25,11 +25,9 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $result_dir/final.v
 
 # extracted timing of the final layout; the router's patches are gone after extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $result_dir/final.spef
-read_spef -corner slow $result_dir/final.spef
-read_spef -corner fast $result_dir/final.spef
+extract_corners $result_dir final
+read_spef -corner slow $result_dir/final_slow.spef
+read_spef -corner fast $result_dir/final_fast.spef
 
 set ::clock_root_nets [clock_roots]
 report_slack $report_dir/final_timing.txt final

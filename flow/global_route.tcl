@@ -88,7 +88,9 @@ write_db $db_dir/global_route.odb
 # repair on global route parasitics
 estimate_parasitics -global_routing
 report_slack $report_dir/global_route_timing_before_repair.txt global_route
-repair_design
+without_test_cases {
+  repair_design -max_wire_length 800
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -104,6 +106,9 @@ global_connect
 
 estimate_parasitics -global_routing
 report_global_route global_route
+without_test_cases {
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_electrical.txt
+}
 
 # timing gate before detailed routing
 # ROUTE_TIMING_GATE=off routes a layout however far its timing is off, to reach a GDS and the sign-off

@@ -33,7 +33,9 @@ foreach lib $libs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/demod_chip_func.sdc
-read_spef $result_dir/final.spef
+# the extraction of this corner, as the sign-off times it
+read_spef [dict get [list slow $result_dir/final_slow.spef fast $result_dir/final_fast.spef \
+  typical $result_dir/final.spef] $corner]
 
 write_timing_model -scene $corner -library_name ${design}_$corner $result_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

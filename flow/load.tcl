@@ -20,6 +20,37 @@ proc open_stage {name} {
   read_timing_views
   read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  corner_rc
+}
+
+# test_mode and scan_in are held by case analysis in the flow constraints, and repair skips a constant
+# net, so their nets are repaired with the case analysis lifted
+proc without_test_cases {body} {
+  set ports [get_ports {test_mode scan_in[*]}]
+  unset_case_analysis $ports
+  uplevel 1 $body
+  set_case_analysis 0 $ports
+}
+
+# estimates as the sign-off extracts: its via resistances, and capacitance 12% over nominal at the slow
+# corner and 12% under at the fast one
+proc corner_rc {} {
+  foreach {layer resistance capacitance} {Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04
+      Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    foreach corner {slow fast} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  }
 }
 
 # cells added after placement, such as clock, repair and hold buffers, belong to no fence, and the
@@ -57,4 +88,107 @@ proc join_fences {} {
     }
   }
   puts "fences: $joined new cells joined the fence they stand in"
+}
+
+# extraction as the sign-off does it: the kit's rules, its via resistances, and capacitance 12% over
+# nominal at the slow corner and 12% under at the fast one (signoff help timing)
+proc extract_corners {directory name} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal $directory/$name.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set input [open $nominal r]
+    set output [open $directory/${name}_$corner.spef w]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT } $line]} {
+        puts $output "*C_UNIT $scale PF"
+        break
+      }
+      puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+  }
+}
+
+# every mode at both corners, one scene each, as the sign-off times them; bist is timed as func
+set timing_modes {func shift capture}
+
+proc open_scenes {db_name spef_name} {
+  read_db $::db_dir/$db_name.odb
+  foreach corner {slow fast} {
+    foreach lib $::orfs([string toupper $corner]_LIB_FILES) {
+      read_liberty $lib
+    }
+    read_spef -name $corner $::db_dir/${spef_name}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  foreach mode $::timing_modes {
+    set_mode $mode
+    read_sdc -mode $mode constraints/demod_chip_$mode.sdc
+    # the sign-off's fanout limit on IHP
+    set_max_fanout 8 [current_design]
+  }
+  foreach mode $::timing_modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::orfs([string toupper $corner]_LIB_FILES) -spef $corner
+    }
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc scene_slack {mode corner check} {
+  set scene [sta::find_scene ${mode}_$corner]
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+}
+
+proc report_scenes {file_name stage} {
+  set report [open $file_name w]
+  puts $report "stage $stage"
+  foreach mode $::timing_modes {
+    foreach {corner check} {slow max fast max slow min fast min} {
+      set scene [sta::find_scene ${mode}_$corner]
+      set kind [expr {$check eq "max" ? "setup" : "hold"}]
+      puts $report [format "%-7s %-5s %-4s wns %8.3f ns  tns %10.3f ns" $mode $kind $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+    }
+  }
+  puts $report [format "slew %d capacitance %d fanout %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [fanout_misses]]
+  close $report
+}
+
+# nets over the fanout limit, antenna diodes aside, counted in the database
+# The timer's own count crashes with several modes loaded.
+proc fanout_misses {{limit 8}} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 && [$net getBTerms] ne ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          incr loads -1
+        }
+      }
+    }
+    if {$loads > $limit} {
+      incr misses
+    }
+  }
+  return $misses
 }

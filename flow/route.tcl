@@ -30,17 +30,11 @@ global_connect
 
 write_db $db_dir/route.odb
 
-# extracted timing; extraction drops the router's patches, so it follows the database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $db_dir/route.spef
-read_spef -corner slow $db_dir/route.spef
-read_spef -corner fast $db_dir/route.spef
-report_slack $report_dir/route_timing.txt route
-report_clock_tree $report_dir/route_clock_tree.txt
-
 set antennas [check_antennas]
 set report [open $report_dir/route_summary.txt w]
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas, after $round rounds of repair"
 close $report
+
+# extraction for every mode and corner; extraction drops the router's patches, so it follows the database
+extract_corners $db_dir route

@@ -116,6 +116,8 @@ def scan_constraints(path):
         "output_max": window[("output", "max")],
         "tester_inputs": inputs.group(1).split() if inputs else [],
         "rst_n_bound": re.search(r"^set_max_delay [\d.]+ .*-from \[get_ports rst_n\]", text, re.M) is not None,
+        "rst_n_cycles": int(cycles.group(1)) if (cycles := re.search(
+            r"^set_multicycle_path -setup (\d+) -from \[get_ports rst_n\]", text, re.M)) else None,
     }
 
 
@@ -311,8 +313,8 @@ def write_description(output, args, description, chains, group_edges, shift, cap
          "static, changed only while ``rst_n`` is low"),
         ("``scan_en``", case["scan_en"], capture["case"]["scan_en"],
          f"changed {shift['input_min']:g} to {shift['input_max']:g} ns after a rising edge"),
-        ("``rst_n``", 1, 1, f"held high, driven {shift['input_min']:g} to {shift['input_max']:g} ns after a "
-         "rising edge"),
+        ("``rst_n``", 1, 1, f"changed only in a cycle whose clock pulse is left out, {shift['input_min']:g} to "
+         f"{shift['input_max']:g} ns after the missing rising edge"),
         ("``adc_clk``", 0, 0, "held low"),
         ("``spi_sclk``", 0, 0, "held low"),
         ("``scan_in[7:0]``", "chain data", "held", f"changed {shift['input_min']:g} to {shift['input_max']:g} ns "
@@ -332,17 +334,20 @@ def write_description(output, args, description, chains, group_edges, shift, cap
     lines += table(("Time (ns)", "Event"), rows)
     lines += [
         "",
-        f"``rst_n`` is a tester input on ``{shift['port']}``, driven in the same window as the other tester inputs "
-        f"({shift['input_min']:g} to {shift['input_max']:g} ns after the rising edge of ``{shift['port']}``) and held "
-        "high (inactive) through shift and capture.",
-        "Its recovery and removal at every register are timed by the sign-off in the shift and capture modes.",
+        f"``rst_n`` is a tester input on ``{shift['port']}``, held high (inactive) through shift and capture.",
+        f"The tester changes it only in a cycle whose ``{shift['port']}`` pulse it leaves out, "
+        f"{shift['input_min']:g} to {shift['input_max']:g} ns after the missing rising edge, and leaves out "
+        f"{shift['rst_n_cycles']} pulses in all, so the first edge that takes the change is the rising edge "
+        f"{shift['rst_n_cycles']} periods after the missing one.",
+        "Recovery is timed over those periods and removal at the missing edge, in the shift and capture modes.",
         "While ``test_mode`` is 1 the reset synchronizers are bypassed, so ``rst_n`` reaches every reset pin directly.",
         "",
         "A test runs in this order:",
         "",
         f"#. With ``rst_n`` low, ``test_mode`` is set to 1, ``adc_clk`` and ``spi_sclk`` are held low and "
         f"``{shift['port']}`` runs at {frequency:g} MHz.",
-        "#. ``rst_n`` rises in the input window and stays high.",
+        f"#. ``rst_n`` rises in the input window of a left-out pulse, and ``{shift['port']}`` resumes after "
+        f"{shift['rst_n_cycles']} left-out pulses; ``rst_n`` then stays high.",
         f"#. Shift: ``scan_en`` is 1 for {longest} cycles, the length of the longest chain. "
         f"Groups {', '.join(rising)} shift on each rising edge and {', '.join(falling)} on each falling edge. "
         "Bit 0 of a chain is the flop next to its scan input, and the value on its scan output before a rising "
@@ -416,9 +421,8 @@ def main():
             fail(f"the {name} constraints do not hold scan_en at {scan_enable}")
     if (shift["period"], shift["port"]) != (capture["period"], capture["port"]):
         fail("shift and capture define different clocks")
-    if "rst_n" not in shift["tester_inputs"] or shift["rst_n_bound"]:
-        print("note: the scan constraints time rst_n with a delay bound, not as a tester input on clk; "
-              "the description gives the tester procedure")
+    if shift["rst_n_bound"] or shift["rst_n_cycles"] is None:
+        fail("the scan constraints do not time rst_n as a tester input with a recovery over several cycles")
 
     instances = {}
     if args.netlist:

@@ -3,6 +3,7 @@
 import copy
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -111,6 +112,13 @@ def main():
     cases.append(("missing chain file", os.path.join(WORK, "absent.json"), [], "absent.json is missing"))
     cases.append(("missing constraints", good_path, ["--shift", os.path.join(WORK, "absent.sdc")],
                   "absent.sdc is missing"))
+    with open(os.path.join(ROOT, "constraints", "demod_chip_scan.sdc")) as handle:
+        scan = handle.read()
+    bounded = re.sub(r"^set_multicycle_path .*rst_n.*$", "set_max_delay 8.0 -from [get_ports rst_n]", scan, flags=re.M)
+    write("demod_chip_scan.sdc", bounded)
+    bounded_shift = write("bounded_shift.sdc", "set_case_analysis 1 [get_ports scan_en]\n"
+                          "source [file join [file dirname [info script]] demod_chip_scan.sdc]\n")
+    cases.append(("rst_n bounded, not timed", good_path, ["--shift", bounded_shift], "do not time rst_n"))
     cases.append(("netlist with two links swapped", good_path, ["--netlist", swapped_netlist], "links differ"))
     for label, chains, extra, message in cases:
         code, text, output = run("bad", chains, extra)

@@ -1,0 +1,40 @@
+source flow/load.tcl
+source flow/clock_network.tcl
+
+# timing of a routed stage in every mode and corner, on the extraction of the stage
+set stage $::env(REPORT_STAGE)
+open_scenes $stage $stage
+report_scenes $report_dir/${stage}_scenes.txt $stage
+set ::clock_root_nets [clock_roots]
+report_clock_tree $report_dir/${stage}_clock_tree.txt
+foreach mode $timing_modes {
+  report_checks -path_delay max -scenes ${mode}_slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 3 > $report_dir/${stage}_${mode}_setup_paths.txt
+  report_checks -path_delay min -scenes [list ${mode}_slow ${mode}_fast] -group_path_count 20 \
+    -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
+    > $report_dir/${stage}_${mode}_hold_paths.txt
+}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.txt
+
+# misses, for the development gate after the stage
+set misses {}
+foreach mode $timing_modes {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set slack [scene_slack $mode $corner $check]
+      if {$slack < 0.0} {
+        lappend misses [format "%s %s %s %.3f ns" $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack]
+      }
+    }
+  }
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [fanout_misses]}]
+if {$electrical > 0} {
+  lappend misses "$electrical slew, capacitance and fanout misses"
+}
+set summary [expr {[llength $misses] ? [join $misses {, }] : {none}}]
+puts "$stage misses: $summary"
+set report [open $report_dir/${stage}_scenes.txt a]
+puts $report "misses: $summary"
+close $report
