@@ -6,7 +6,7 @@ OUT ?= build/flow/reports/units.png
 
 unit-picture:
 	@test -f $(FLOW_VIEWS) || { echo "unit-picture: $(FLOW_VIEWS) is missing, so the LEF files are unknown"; exit 1; }
-	$(PYTHON_EXE) scripts/unit_picture.py $(DEF) $(OUT) --small $(OUT:.png=_small.png) --lef $(VIEW_LEFS)
+	$(PYTHON_EXE) scripts/unit_picture.py $(DEF) $(OUT) --small $(OUT:.png=_small.png) --lef $(if $(wildcard $(FLOW_VIEWS)),$(VIEW_LEFS))
 
 unit-picture-selftest:
 	$(PYTHON_EXE) tests/checks/unit_picture_test.py

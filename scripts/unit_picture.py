@@ -217,8 +217,8 @@ def macro_label(name):
 
 
 class Canvas:
-    def __init__(self, width, height, die, pixel, left, top):
-        self.image = np.tile(PAGE, (height, width, 1))
+    def __init__(self, die, pixel, left, top):
+        self.image = None
         self.die = die
         self.pixel = pixel
         self.left = left
@@ -334,7 +334,6 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
     entries = legend_entries(counts, macros, side)
     entry_width = swatch + font * 0.6 + max(text_width(label, font) for _, label, _, _ in entries) + font
     entry_height = font * (2.6 if side else 1.9)
-    title = f"{design}  {def_name}"
     if side:
         legend_width = int(max(entry_width, text_width(design, font * 1.2), text_width(def_name, font * 0.9),
                                text_width("1000 um, die 10000 x 10000 um", font)))
@@ -342,7 +341,7 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
     else:
         panel = width - 2 * margin
     pixel = -(-max(die_width, die_height) // panel)
-    canvas = Canvas(width, 0, die, pixel, margin, margin)
+    canvas = Canvas(die, pixel, margin, margin)
     if side:
         legend_x, legend_y = margin * 2 + canvas.columns, margin
         height = max(canvas.rows + 2 * margin, int(legend_y + font * 4 + entry_height * len(entries) + font * 8))
@@ -401,7 +400,7 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
         canvas.text(x, y + font * 1.8, def_name, font * 0.9, colour=GREY_INK)
         y += font * 4
     else:
-        canvas.text(x, y, title, font, colour=GREY_INK)
+        canvas.text(x, y, f"{design}  {def_name}", font, colour=GREY_INK)
         y += font * 1.8
     top = y
     for number, (kind, label, colour, note) in enumerate(entries):

@@ -51,8 +51,8 @@ COMPONENTS = [
 
 def definition(components, count=None, die="DIEAREA ( 0 0 ) ( 200000 200000 ) ;"):
     lines = ["VERSION 5.8 ;", "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;", die,
-             "ROW ROW_0 CoreSite 30000 30000 N DO 250 BY 1 STEP 480 0 ;",
-             "ROW ROW_1 CoreSite 30000 33780 FS DO 250 BY 1 STEP 480 0 ;",
+             "ROW ROW_0 CoreSite 30000 40000 N DO 250 BY 1 STEP 480 0 ;",
+             "ROW ROW_1 CoreSite 30000 43780 FS DO 250 BY 1 STEP 480 0 ;",
              f"COMPONENTS {len(components) if count is None else count} ;"]
     return "\n".join(lines + components + ["END COMPONENTS", "END DESIGN", ""])
 
