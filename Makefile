@@ -102,6 +102,7 @@ clean-flow:
 # own sign-off checks and the back end
 include scripts/checks.mk
 include scripts/bist.mk
+include scripts/picture.mk
 -include flow/backend.mk
 
 # function and model
