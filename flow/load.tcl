@@ -32,24 +32,28 @@ proc without_test_cases {body} {
   set_case_analysis 0 $ports
 }
 
-# estimates as the sign-off extracts: its via resistances, and capacitance 12% over nominal at the slow
-# corner and 12% under at the fast one
-proc corner_rc {} {
-  foreach {layer resistance capacitance} {Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04
-      Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-        -capacitance [expr {$capacitance * $scale}]
+# estimates as the sign-off extracts
+# The platform's layer values were fitted on other designs. A least-squares fit of the extracted
+# capacitance and resistance of 15,081 routed nets against their wire lengths per layer and their vias
+# (runs/estimate_correlation.rst) gives the values below, against 0.086 fF/um on Metal5 and 0.63 to
+# 2.5 ohm/um on Metal2 to Metal5 in the platform's; the sign-off then scales capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one.
+proc corner_rc {{scenes {slow 1.12 fast 0.88}}} {
+  foreach {layer ohms_per_um femtofarads_per_um} {Metal2 0.44 0.135 Metal3 0.44 0.193 Metal4 0.44 0.163
+      Metal5 0.44 0.200 TopMetal1 0.011 0.123} {
+    foreach {corner scale} $scenes {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms_per_um / 1000.0}] \
+        -capacitance [expr {$femtofarads_per_um * $scale / 1000.0}]
     }
   }
   foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    foreach corner {slow fast} {
+    foreach {corner scale} $scenes {
       set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
     }
   }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  foreach {corner scale} $scenes {
+    set_wire_rc -corner $corner -signal -resistance 0.00044 -capacitance [expr {0.000180 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 0.00044 -capacitance [expr {0.000180 * $scale}]
   }
 }
 
@@ -141,6 +145,11 @@ proc open_scenes {db_name spef_name} {
     }
   }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set scenes {}
+  foreach mode $::timing_modes {
+    lappend scenes ${mode}_slow 1.12 ${mode}_fast 0.88
+  }
+  corner_rc $scenes
 }
 
 proc scene_slack {mode corner check} {
