@@ -114,3 +114,55 @@ proc report_slack {file_name stage} {
   }
   close $report
 }
+
+# clock insertion by part at the slow corner, against the specification's budget: pad, clock wrapper
+# (pad output to the group mux), trunk (group mux to the trunk end at the core centre) and group tree
+proc pin_late_arrival {pin_name {transitions {rise fall}}} {
+  set pin [sta::find_pin $pin_name]
+  set late ""
+  foreach transition $transitions {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
+    if {$path ne "NULL"} {
+      set arrival [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+      if {$late eq "" || $arrival > $late} {
+        set late $arrival
+      }
+    }
+  }
+  return $late
+}
+
+proc report_clock_parts {file_name} {
+  sta::find_timing_cmd 1
+  set report [open $file_name w]
+  puts $report [format "%-6s %6s %5s %8s %8s %8s %8s %8s %8s" group sinks edge pad wrapper trunk tree_min tree_max total]
+  # groups 1 and 3 take the falling pad edge through the wrapper's inverter in the test modes
+  set pad_rise [pin_late_arrival u_pad_clk/p2c rise]
+  set pad_fall [pin_late_arrival u_pad_clk/p2c fall]
+  foreach {name root} [lrange $::clock_root_nets 0 7] {
+    set edge [expr {$name in {G1 G3} ? "fall" : "rise"}]
+    set pad [expr {$edge eq "fall" ? $pad_fall : $pad_rise}]
+    set mux [pin_late_arrival [[[$root getFirstOutput] getInst] getName]/X rise]
+    set group [string tolower $name]
+    # insert_buffer adds a number to the name it is given
+    set trunk_end NULL
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp "(^|/)clock_trunk_end_$group\\d*\$" [$inst getName]]} {
+        set trunk_end $inst
+        break
+      }
+    }
+    if {$trunk_end eq "NULL"} {
+      error "clock parts: clock_trunk_end_$group not found"
+    }
+    set tap [pin_late_arrival [$trunk_end getName]/X rise]
+    set tap_net [[$trunk_end findITerm X] getNet]
+    lassign [clock_network $tap_net] nets sinks
+    set arrivals [lsort -real [sink_arrivals $sinks max]]
+    puts $report [format "%-6s %6d %5s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $name [llength $sinks] $edge $pad \
+      [expr {$mux - $pad}] [expr {$tap - $mux}] [expr {[lindex $arrivals 0] - $tap}] \
+      [expr {[lindex $arrivals end] - $tap}] [lindex $arrivals end]]
+  }
+  puts $report "late arrivals in ns at the slow corner over every mode loaded; budget: pad 0.3, wrapper 0.5, trunk 0.7, tree 1.5"
+  close $report
+}

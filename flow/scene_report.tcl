@@ -7,6 +7,7 @@ open_scenes $stage $stage
 report_scenes $report_dir/${stage}_scenes.txt $stage
 set ::clock_root_nets [clock_roots]
 report_clock_tree $report_dir/${stage}_clock_tree.txt
+report_clock_parts $report_dir/${stage}_clock_parts.txt
 foreach mode $timing_modes {
   report_checks -path_delay max -scenes ${mode}_slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 3 > $report_dir/${stage}_${mode}_setup_paths.txt
