@@ -96,7 +96,10 @@ foreach {name lower upper lanes line control engine} {lanes_a 0 1 {0 1} a a 0 la
 # transform that reads the buffers, in the one strip.
 set low [macro_box $block "u_core/u_ds/u_buffer_0.u_macro"]
 set high [macro_box $block "u_core/u_ds/u_buffer_1.u_macro"]
-set despreader_west [expr {round($despreader_fence_west * $dbu)}]
-set box [list [expr {max([$core xMin], [$low xMin] - $despreader_west)}] [expr {[$low yMax] + $channel}] \
-  [$core xMax] [expr {[$high yMin] - $channel}]]
+set symbol [macro_box $block "u_core/u_of/u_symbol_buffer.u_macro"]
+# the strip is 155 um high, so the fence keeps half the usual channel from the buffers' pin edges, and
+# it starts east of the symbol buffer, which reaches into the strip's height
+set strip_channel [expr {$channel / 2}]
+set box [list [expr {[$symbol xMax] + $strip_channel}] [expr {[$low yMax] + $strip_channel}] \
+  [$core xMax] [expr {[$high yMin] - $strip_channel}]]
 fence $block despreader $box [list u_core/u_ds/u_descrambler. u_core/u_ds/u_transform.]

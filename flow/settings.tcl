@@ -93,9 +93,6 @@ set place_density 0.60
 
 # lane fences reach this far west of the tap banks, to the core edge (flow/fences.tcl)
 set lane_fence_west 760.0
-
-# the despreader fence reaches this far west of the despreading buffers
-set despreader_fence_west 200.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
