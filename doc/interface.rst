@@ -107,8 +107,11 @@ Bit 31 is 1 for a read, bits 30 to 24 are the register address, bits 23 to 16 ar
 the slave ignores, and bits 15 to 0 are the data.
 For a read the slave drives the register value on ``spi_miso`` in bits 15 to 0, each bit launched on the
 rising edge before the one that takes it, and drives 0 before that.
-A read returns the value that the register held a few core cycles after the command byte, and 0 if the
-core clock is stopped.
+A read returns the value that the register held in one core cycle a few cycles after the command byte,
+and 0 if the core clock is stopped.
+That cycle lies a fixed number of core cycles after the eighth rising edge of ``spi_sclk`` for a given
+phase of that edge against ``clk``, and is the same for every register, so two frames that start at the
+same phase of ``clk`` compare the timing of two registers to the cycle.
 A write takes effect a few core cycles after the last rising edge, whether or not ``spi_cs_n`` rises
 25 ns after that edge.
 A frame that ends early, with ``spi_cs_n`` rising before 32 bits, has no effect.
@@ -297,6 +300,46 @@ To load coefficients while the chip runs, clear UPDATE_ENABLE, wait until UPDATE
 A tap written while the lanes run takes effect from a chip that starts after the write, and the chip in
 progress may use either value.
 
+Update status
+-------------
+
+The tap update of block ``b`` is started by the block's pilot symbol, which leaves the transform in the
+cycle in which BLOCK_COUNT changes from ``b`` to ``b + 1``.
+UPDATE_BUSY reads 1 from the first write-back of the update.
+At 32 taps that is 24 cycles after the first cycle in which BLOCK_COUNT reads ``b + 1``, when the update's
+first shadow and active reads find their bank free and the shared multiplier idle.
+Each cycle that they wait for a lane, for the correlation pass or for the timing loop's squares comes on top.
+The swap takes place in the cycle in which the lanes start the first chip labelled ``256 (b + 2)`` or
+higher, and UPDATE_BUSY reads 0 from two cycles after it.
+UPDATE_BUSY thus falls at a time set by the chip labels and not by the length of the update, which shows at
+the registers only through UPDATE_LATE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last write-back of the update
+     - Swap
+     - UPDATE_BUSY
+     - UPDATE_LATE
+   * - two or more cycles before the lanes start the first chip labelled ``256 (b + 2)`` or higher
+     - in the cycle in which they start it
+     - 0 from two cycles after the swap
+     - not set
+   * - one cycle before they start it, or in the cycle in which they start it
+     - when the lanes start the next chip
+     - 0 from two cycles after the swap
+     - not set
+   * - one cycle after they start it, or later
+     - none
+     - 0 within about 20 cycles, once both update engines have stopped
+     - set
+   * - none, since UPDATE_ENABLE was 0 when the first write-back was due
+     - none
+     - stays 0
+     - not set
+
+Clearing UPDATE_ENABLE after the first write-back does not stop the update.
+
 Where requests meet
 -------------------
 
@@ -330,7 +373,7 @@ Where requests meet
    * - a third chip arrives while two wait for the lanes
      - the chip is lost, STATUS.EQ_OVERRUN set
    * - an update whose write-back is not done when block b + 2 starts
-     - no swap, STATUS.UPDATE_LATE set
+     - no swap, STATUS.UPDATE_LATE set, as given under update status
    * - CHIP_SLIP write while the datapath is in reset
      - no effect, since the reset clears the pending slip and labels start from 0
    * - tap read command while an update is enabled

@@ -395,11 +395,17 @@ This step is the gradient of ``|target - P|^2`` with respect to the coefficients
 Each shift rounds to nearest, because a truncating shift pulls every coefficient down by up to one LSB a
 block and drags the unused taps away from zero.
 The update uses only the cycles that the lanes leave free (31.25 - TAPS/2 a chip), three accesses a tap.
-All four banks swap halves together when the lanes start the first chip labelled ``256 (b + 2)`` or
-higher, so the new coefficients act from block ``b + 2`` on.
+The update starts when the pilot symbol of block ``b`` leaves the transform.
+Its first write-back goes ahead only if UPDATE_ENABLE is still 1, and the update is otherwise dropped
+without a swap, while an update that has begun writing runs to its end.
+All four banks swap halves together in the cycle in which the lanes start the first chip labelled
+``256 (b + 2)`` or higher, so the new coefficients act from block ``b + 2`` on.
+A write-back that ends too close to that chip moves the swap to the next chip, and a later one skips the
+swap and sets the sticky status bit UPDATE_LATE.
 The pass of block ``b + 1`` then writes into the half that has just become the shadow.
-STATUS.UPDATE_BUSY is 1 from the first write-back until that swap.
-If the write-back is not done by then, the swap is skipped and the sticky status bit UPDATE_LATE is set.
+STATUS.UPDATE_BUSY is 1 from the first write-back until two cycles after the swap, so its fall follows the
+chip labels and not the length of the update, which at 32 taps is about 1,000 cycles.
+The Hassaleh-DEMOD interface gives both in cycles (Update status).
 
 Output formatter
 ----------------
@@ -643,6 +649,14 @@ It registers every read word at the macro pins, so a read issued in cycle ``t`` 
 ``t + 2`` and no logic follows the macro's 5.2 to 6.5 ns clock-to-output in the same cycle.
 While ``test_mode`` is 1 the wrapper holds A_MEN, A_BIST_MEN and A_BIST_EN low, so a scan pattern can
 never switch A_BIST_EN while an enable is high.
+This holds for all nine macros and for every access, functional or BIST.
+The macro then neither reads nor writes, so its words keep their contents, and the wrapper's read register
+keeps its value, since it loads only after an enabled read.
+A_WEN, A_REN, the addresses and the data follow the logic, which has no effect while the enables are low,
+and the BIST compare in the wrapper keeps running on the held read register.
+Since ``test_mode`` changes only while ``rst_n`` is low (Hassaleh-DEMOD integration notes, Test access),
+and the port reads only words that the formatter has written since that reset, the symbol port never sends a
+word of the symbol buffer that was read or written in test mode.
 The BIST compares a returning read with the expected background inside the wrapper, so only one error bit
 for each macro travels back to the BIST engine.
 
