@@ -306,7 +306,7 @@ Update status
 The tap update of block ``b`` is started by the block's pilot symbol, which leaves the transform in the
 cycle in which BLOCK_COUNT changes from ``b`` to ``b + 1``.
 UPDATE_BUSY reads 1 from the first write-back of the update.
-At 32 taps that is 24 cycles after the first cycle in which BLOCK_COUNT reads ``b + 1``, when the update's
+At 32 taps that is 25 cycles after the first cycle in which BLOCK_COUNT reads ``b + 1``, when the update's
 first shadow and active reads find their bank free and the shared multiplier idle.
 Each cycle that they wait for a lane, for the correlation pass or for the timing loop's squares comes on top.
 The swap takes place in the cycle in which the lanes start the first chip labelled ``256 (b + 2)`` or
