@@ -17,7 +17,7 @@ Mutant 22 (``pl_update_engine.sv``, engine 0 leaves WAIT_DATA for COMPUTE withou
 word) was put down to an update that ends about 32 cycles sooner.
 A run of the workload case with a probe bound into the update control, in a build outside the repository,
 shows otherwise: both engines finish in the same cycle as without the mutant, and the only change is that
-UPDATE_BUSY rises one cycle earlier, 23 cycles after BLOCK_COUNT counts the block instead of 24.
+UPDATE_BUSY rises one cycle earlier, 23 cycles after BLOCK_COUNT counts the block instead of 24 (on the RTL before the pilot arithmetic's register stage).
 The arithmetic reads the active word's coefficient and gradient several stages after it starts, so the
 early start costs nothing.
 UPDATE_BUSY falls two cycles after the swap, and the swap waits for the chip label, so no fall time shows
@@ -27,9 +27,11 @@ times them.
 With the sample pairs locked to 16 core cycles every block repeats the last to the cycle, so the bench finds
 the cycle in which BLOCK_COUNT changes by halving a 300-cycle window over nine blocks, and then reads STATUS
 on either side of each edge in later blocks, every frame started at the same phase of ``clk``.
-The figures are the constants UPDATE_BUSY_RISE_CYCLES (24) and UPDATE_BUSY_FALL_CYCLES (4,079) in
+The figures are the constants UPDATE_BUSY_RISE_CYCLES and UPDATE_BUSY_FALL_CYCLES (4,079) in
 ``tb/bench_tests.svh``.
-A register stage in the update arithmetic moves the rise and leaves the fall.
+The register stage in the update arithmetic moved the rise from 24 to 25 cycles and left the fall; the
+bench passes with 25 (``signoff run --only bench``), and the mutant figures above were taken before that
+stage and are run again by ``make ci``.
 
 Mutant 30 (``sram_512x16.sv``, the symbol buffer's A_MEN not held low in test mode) has no port that
 shows it.
