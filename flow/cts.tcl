@@ -7,7 +7,6 @@ source flow/fanout_trees.tcl
 read_db $db_dir/placed.odb
 read_timing_views
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-corner_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -224,25 +223,16 @@ foreach {group root} [lrange $::clock_root_nets 0 7] {
   }
 }
 
-# the long upper levels of the tree route on the upper metals, so it is estimated on Metal5, with the
-# values fitted on the extraction (flow/load.tcl)
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set_wire_rc -corner $corner -clock -resistance 0.00044 -capacitance [expr {0.000200 * $scale}]
-}
+# the long upper levels of the tree route on the upper metals, so it is estimated on Metal5
+set_wire_rc -clock -layer Metal5
 repair_clock_inverters
 
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks and branch
-# points get buffers. The builder's latency balancing padded the branches beside a clock gate with up
-# to nine buf_16 delay buffers (0.9 ns), which set the insertion of every group; -no_insertion_delay
-# turns it off, and the balance of the groups and strips at the taps below stays.
-# At 100 um between buffers the tree below a strip buffer was seven buf_16 levels
-# deep (1.0 ns of the 3.85 ns insertion of group 1 in shift); a buf_16 drives 250 um of Metal5 in
-# under 0.1 ns. Dummy loads are left out, since with two corners loaded the builder picks the
+# points get buffers. Dummy loads are left out, since with two corners loaded the builder picks the
 # fast library's inverter for them, which has no layout master (CTS-0118).
 clock_tree_synthesis -root_buf $trunk_cell -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
-  -branching_point_buffers_distance 20 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -branching_point_buffers_distance 20 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 foreach name $tree_clocks {
   delete_clock [get_clocks $name]

@@ -35,10 +35,12 @@ global_route -start_incremental
 # slew, capacitance and fanout on the extracted wires, then hold in every mode, then setup, by buffers
 # and sizing only
 # Buffer removal is left out of the setup repair, since it crashes in the resizer with several modes loaded.
+# The hold margin of 0.1 ns covers the rerouted wires: with 0.03 ns a first ECO read 0.033 ns on its
+# estimate and -0.067 ns after the route.
 repair_design -max_wire_length 800
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
 report_scenes $report_dir/eco_scenes_repaired.txt eco-estimate
 
 # only new and resized cells move while legalizing

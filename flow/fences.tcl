@@ -88,18 +88,3 @@ foreach {name lower upper lanes line control engine} {lanes_a 0 1 {0 1} a a 0 la
     [$core xMax] [expr {[$high yMin] - $channel}]]
   fence $block $name $box $members
 }
-
-# descrambler and transform registers, between the despreading buffers that they fill and read
-# The gated clocks of the descrambler fill and chip registers were the latest of group 2 (3.9 ns at
-# the slow corner), since the placer spread those registers over despreading buffer 0 and tap bank 3,
-# and their branches ran round the west ends of the macros. The fence keeps both gated groups, and the
-# transform that reads the buffers, in the one strip.
-set low [macro_box $block "u_core/u_ds/u_buffer_0.u_macro"]
-set high [macro_box $block "u_core/u_ds/u_buffer_1.u_macro"]
-set symbol [macro_box $block "u_core/u_of/u_symbol_buffer.u_macro"]
-# the strip is 155 um high, so the fence keeps half the usual channel from the buffers' pin edges, and
-# it starts east of the symbol buffer, which reaches into the strip's height
-set strip_channel [expr {$channel / 2}]
-set box [list [expr {[$symbol xMax] + $strip_channel}] [expr {[$low yMax] + $strip_channel}] \
-  [$core xMax] [expr {[$high yMin] - $strip_channel}]]
-fence $block despreader $box [list u_core/u_ds/u_descrambler. u_core/u_ds/u_transform.]
