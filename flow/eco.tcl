@@ -24,6 +24,30 @@ if {$repair eq "off"} {
   exit 0
 }
 
+# the clock network stays as built and routed
+# A first ECO resized cells on the trunk and strip nets, whose wires it then removed, and the route that
+# followed left five of them open, with TopMetal1 and Metal5 shapes under the minimum width and area.
+set ::clock_root_nets [clock_roots]
+set clock_nets 0
+foreach {name root} $::clock_root_nets {
+  lassign [clock_network $root] nets sinks
+  foreach net $nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+    incr clock_nets
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco: $clock_nets clock nets and their drivers kept"
+
 # record the database before the edits
 set masters {}
 foreach inst [$block getInsts] {
@@ -67,7 +91,8 @@ set touched_nets {}
 foreach inst $touched_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched_nets $net] < 0} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL" \
+      && [lsearch -exact $touched_nets $net] < 0} {
       lappend touched_nets $net
     }
   }
