@@ -153,3 +153,57 @@ The records below give the cause, the fix and the figures.
      - clean
      - 981,720 (cell_area_um2 of the command)
      - signoff_second.rst
+   * - first ECO in every mode, global route (pilot register stage, platform wire values)
+     - global route
+     - -0.332
+     - -1.3
+     - -0.051 (fast)
+     - 0
+     - not run
+     - 
+     - estimate_correlation.rst
+   * - same run, detailed route
+     - detailed route, extraction per corner
+     - -1.777
+     - -21.2
+     - -1.401 (shift, slow)
+     - 0
+     - 0 router violations, 26 antenna
+     - 
+     - estimate_correlation.rst
+   * - same run, ECO
+     - ECO with hold and setup repair in func, shift and capture
+     - -0.934
+     - -2.7
+     - -0.067 (fast)
+     - 0
+     - 0 router violations, 0 antenna; the command found 5 clock nets open, 12 DRC markers on them
+     - 1,024,100 (cell_area_um2 of the command)
+     - estimate_correlation.rst
+   * - fitted wire values, global route
+     - global route
+     - -0.115
+     - -0.2
+     - +0.051 (fast)
+     - 0
+     - not run
+     - 
+     - estimate_correlation.rst
+   * - despreader fence, clock tree with fitted values and 250 um spacing
+     - global route, one overflow
+     - -7.324 before repair
+     - 
+     - -0.599 (fast)
+     - 1
+     - not run
+     - 
+     - clock_trials.rst
+   * - clock tree without latency balancing
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - clock_trials.rst
