@@ -96,3 +96,31 @@ The via fit returns the sign-off's 20 ohm exactly, which checks the method.
 Every estimate of the flow (placement, clock tree, global route, and the cells that the ECO adds) now
 uses the fitted values with the sign-off's via resistances and corner scaling (``corner_rc`` in
 flow/load.tcl).
+
+Result
+------
+
+.. list-table:: Setup WNS in func at the slow corner (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Global route
+     - Detailed route, flow extraction
+     - Gap
+   * - Second sign-off (platform values, one nominal SPEF)
+     - -0.085
+     - -2.924 (as the sign-off extracts)
+     - 2.84
+   * - Pilot register stage, platform values with the sign-off's via resistance and corner scaling
+     - -0.332
+     - -1.777
+     - 1.45
+   * - Pilot register stage, fitted values (the final run)
+     - -0.115
+     - -0.518
+     - 0.40
+
+The global route now reads within 0.4 ns of the routed layout, against 2.8 ns before, but not within the
+0.2 ns aimed at.
+The remaining gap lies in the nets that the detailed router takes round the macros further than their
+guides; the fit prices a micron of wire right but not the extra microns.
