@@ -122,5 +122,7 @@ Result
 
 The global route now reads within 0.4 ns of the routed layout, against 2.8 ns before, but not within the
 0.2 ns aimed at.
-The remaining gap lies in the nets that the detailed router takes round the macros further than their
-guides; the fit prices a micron of wire right but not the extra microns.
+After the detailed route the worst path runs in the BIST compare logic of tap bank 0, where a
+sg13g2_nand4_1 drives 0.161 pF with 2.9 ns of slew, and at the global route that path was not among the
+20 worst; its routed wire was not compared with its guide, so the cause of that gap is not known.
+The ECO stage repairs such slew on the extracted wires.
