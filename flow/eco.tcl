@@ -108,6 +108,18 @@ puts "eco: [llength $touched_cells] cells and [llength $touched_nets] nets chang
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
+# the antenna repair connects diodes to clock nets too, which a do-not-touch net refuses (ODB-0373)
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # rerouted long nets can break the antenna rule again
 # Each round is bounded by count and by router iterations, so that the stage ends in time.
 set round 0
