@@ -7,55 +7,65 @@ equalizer, descrambles and transforms each 256-chip block with a Walsh-Hadamard 
 16 selected codes as 8-bit soft symbols on a byte-wide port.
 The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74 pads.
 
-![routed chip](runs/pictures/routed_small.png)
+![units and macros of the final layout](runs/pictures/units_small.png)
 
-The chip is **not signed off**.
-The layout has been taken through every stage to a GDS with seal ring and fill, and `make signoff` has
-run on it twice; its misses stand in signoff/pending.
-The figures below come from the runs named in the table (records under runs/).
+Release 1.0 (runs/release_1.0.rst, built from commit 532ead3) is **not signed off**.
+`make signoff` from a clean checkout ran every stage, the ECO included, and the sign-off command ended
+with SIGNOFF FAIL: five clock nets are open after the ECO stage, which fails routing, DRC, LVS and
+parasitics, and setup, hold, clock pin slew and electrical limits stay open.
+The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 ## Targets and results
 
+Each figure names its run; "final run" is runs/release_1.0.rst (commit 532ead3).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Equalizer cycles per combined chip | at most 31.25 | 16 | `make signoff-function` (bench, `test=workload`) |
-| Bench runs, RTL | all pass | 12 of 12 | `make signoff-function` |
-| Coverage, lines and branches | 90% | 94.7%, 91.9% | `make signoff-function` |
-| Mutants caught, all and control draws | 85% and 70% | 86.7% and 80.0% | `make signoff-function` |
-| Cells | about 32,000 | 44,769 logic cells at TAPS 32 (core cells, flops included, without buffers, ties, pads and SRAMs), 48,160 with 3,310 buffers, 21 ties and 60 signal pads (the command's `synth_cells`), 44,603 logic cells at the freeze | `make synth` (cells_by_unit.txt), `signoff run --only size`, runs/rtl_freeze.rst |
-| Starting utilization | 52% | 52.7%, core 1,542.24 um, die 2,268.00 um | `make floorplan`, runs/rtl_freeze.rst |
-| Scan chains | 8, within 5% | 860 to 861 flops, 3 lockup latches | `make place`, runs/signoff_second.rst |
-| Scan shift through every chain, final netlist | passes | passes, 1,786 shift cycles | `make signoff`, runs/signoff_second.rst |
-| Setup WNS after placement, slow corner | -0.42 ns or better | -0.031 ns, ideal clocks | `make place`, runs/signoff_second.rst |
-| Setup, every mode, extracted | no negative slack | -2.924 ns (func, slow), 379 endpoints | `make signoff`, runs/signoff_second.rst |
-| Hold, every mode and corner, extracted | no negative slack | -0.026 ns func, -0.074 ns shift | `make signoff`, runs/signoff_second.rst |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | up to 3.793 ns and 0.951 ns (slow), 0.674 ns (fast) | `make signoff` (check_clocks), runs/signoff_second.rst |
-| Hold buffers | under 8% of cell area | 1.36% | `make signoff` (check_hold_buffers), runs/signoff_second.rst |
-| TopMetal2 wide spacing (TM2.bR) | no pair | 0 pairs | `make signoff` (check_tm2_spacing) |
-| Static IR drop, functional workload | 1.6% at workload power | VDD 0.36%, VSS 0.37% | `make signoff` (signoff power and ir), runs/signoff_second.rst |
-| Static IR drop, shift workload | 1.6% at workload power | VDD 0.153%, VSS 0.152% at 48.6 mW | `make signoff` (check_ir_shift), runs/signoff_second.rst |
-| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | `make signoff`, runs/signoff_second.rst |
-| LVS | clean | 25 of 25 items pass | `make signoff`, runs/signoff_second.rst |
-| DRC | clean | clean | `make signoff`, runs/signoff_second.rst |
-| Functional power, typical corner | | 75.5 mW | `make signoff` (signoff power), runs/signoff_second.rst |
-| Detailed route | no violation | 0 router violations, 26 antenna nets | `make route`, runs/signoff_second.rst |
+| Equalizer cycles per combined chip | at most 31.25 | 16 | final run (bench, `test=workload`) |
+| Bench runs, RTL | all pass | 17 of 17 items | final run |
+| Coverage, lines and branches | 90% | 94.8%, 92.0% | final run |
+| Mutants caught, all and control draws | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | final run, runs/mutants.rst |
+| Cells | about 32,000 | 45,025 logic cells (core cells with flops, no buffers, ties, pads or SRAMs); the command counts 48,425 `synth_cells` (with buffers, ties and signal pads) | `make synth`, final run |
+| Die area | at most 5,144,000 um2 (locked goal) | 5,143,800 um2 | final run |
+| Setup, every mode, extracted | no negative slack | -0.719 ns (func, slow), 5 endpoints | final run |
+| Hold, every mode and corner, extracted | no negative slack | -0.198 ns (func, fast), 97 endpoints; -0.087 ns (shift, fast) | final run |
+| Global route against routed timing | within about 0.2 ns | -0.115 against -0.518 ns | final run, runs/estimate_correlation.rst |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | @@CLOCKS@@ | final run (check_clocks), runs/clock_trials.rst |
+| Clock pin slew, typical corner | 150 ps | up to 386 ps on 10 pins | final run |
+| Slew, capacitance, fanout | no miss | 34 slew, 1 capacitance, 0 fanout misses | final run |
+| Antenna | no violation | none | final run |
+| DRC | clean | 8 markers (Metal5 area, TopMetal1 width) on the open clock nets | final run |
+| LVS | clean | 24 of 25 items; 5 clock nets open | final run |
+| Hold buffers | under 8% of cell area | @@HOLD@@ | final run (check_hold_buffers) |
+| Scan chains | 8, within 5% | 8 chains, scan shift through every chain passes on the final netlist | final run (scan-sim) |
+| BIST on the final netlist | every macro passes | 9 of 9, zero delay | final run (bist-sim), runs/bist_final_netlist.rst |
+| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | final run |
+| Static IR drop, functional workload | 1.6% | VDD 0.358%, VSS 0.360% | final run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | @@IRSHIFT@@ | final run (check_ir_shift) |
+| Functional power, typical corner | | 78.3 mW | final run (signoff power) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface description and design review (doc/), the reference model and its
-cases, the full RTL at TAPS = 32 with unit benches, the top-level bench with twelve runs, constraints for
-the four modes, and the flow from synthesis to GDS: scan insertion and stitching, floorplan with lane
-fences, clock tree, global and detailed routing, fill, seal ring, GDS streaming and hand-off views
-(`make views`). The RTL is frozen (runs/rtl_freeze.rst).
+cases, the RTL at TAPS = 32 with unit benches, the top-level bench, constraints for the four modes, the
+flow from synthesis to GDS with an ECO stage that repairs in every mode and corner on an extraction made
+as the sign-off makes it, the hand-off views (`make views`: netlist, SPEF, LEF, Liberty at the slow,
+typical and fast corners, SDC per mode, chain description) and the integration notes
+(doc/integration.rst).
 
-Open: timing closure. The second sign-off (runs/signoff_second.rst) has a clean DRC, no recovery miss and
-port skew within its limit, after the combiner stage, buffer trees for the wide nets, clock trees split by
-the strips between the east macros and the own metal fill. It misses setup by 2.9 ns on 379 endpoints,
-mostly in the pilot loops, where gates drive long routed wires that the ECO stage would buffer but that
-stage was not applied to the signed-off database. Hold misses by 0.03 ns in func and 0.07 ns in shift,
-23 clock pins of the descrambler's gated tree exceed the 150 ps slew limit, the clock reaches 3.79 ns
-against 3.5 ns with 0.95 ns of skew, 26 nets break the antenna rule, and 457 pins exceed their slew limit at the slow corner. Every miss is listed in signoff/pending
-with its figure. The chip is about 39% over the 32,000-cell goal at the lowest allowed TAPS.
+Open, each in signoff/pending with its figure:
+
+- Five clock nets (the group 2 trunk and four strip nets) are open after the ECO stage, with eight DRC
+  markers on them. The routed database before the ECO had none; the ECO's route and antenna rounds break
+  them (runs/release_1.0.rst). This is not in signoff/pending and fails the run.
+- Setup misses by 0.72 ns on 5 endpoints and hold by 0.20 ns on 97, after the ECO's antenna rounds moved
+  the clock.
+- Clock insertion and skew exceed 3.5 ns and 0.6 ns; the group trees are over their budget after three
+  attempts (runs/clock_trials.rst). Ten clock pins exceed 150 ps of slew.
+- 34 pins exceed their slew limit and one its capacitance limit at the slow corner.
+- Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
+  pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
+  scripts/check_ir_shift.tcl stands in.
 
 ## Building and testing
 
@@ -72,7 +82,7 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `make ci-flow` | synthesis, floorplan with the pad ring, macros, scan swap, power grid, global placement, scan stitching, detailed placement, the flow and floorplan checks, `signoff run --early` |
 | `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
 | `make gds views` | the back end to the GDS with seal ring and fill, and the hand-off views (netlist, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
-| `make signoff` | rebuilds every result to the GDS with the timing gate off, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | rebuilds every result to the GDS with the route and ECO timing gates off, the BIST simulation and chain description included, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
 Build products go to `build/`, which a clean checkout does not have.
