@@ -364,8 +364,12 @@ In shift and capture the tester drives ``scan_in``, the ADC data and the SPI inp
 after the rising edge of ``clk`` and strobes every output 5 ns before the next rising edge.
 The 5 ns start keeps the inputs of the rising groups clear of the clock insertion without delay cells, and
 the 15 ns end leaves the falling groups about 5 ns of setup after the pad.
-``rst_n`` reaches every reset pin directly in the test modes, bypassing the synchronizers, and its paths
-are bounded at 8 ns like a crossing rather than timed against ``clk``.
+``rst_n`` reaches every reset pin directly in the test modes, bypassing the synchronizers, and is timed
+there as a tester input on ``clk``.
+The tester changes it only in a cycle whose ``clk`` pulse it leaves out, 5 to 15 ns after the missing
+rising edge, and leaves out the next pulse too.
+The first edge that takes the change is then the rising edge two periods later, so recovery is timed over
+two cycles and removal at the missing edge.
 
 Scan test
 ---------
@@ -401,8 +405,9 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
 
 The test sequence is:
 
-#. Set ``test_mode`` to 1 while ``rst_n`` is low, hold ``adc_clk`` and ``spi_sclk`` low, then release
-   ``rst_n``.
+#. Set ``test_mode`` to 1 while ``rst_n`` is low, and hold ``adc_clk`` and ``spi_sclk`` low.
+#. Release ``rst_n`` in the input window of a left-out ``clk`` pulse, and resume ``clk`` after two
+   left-out pulses.
 #. Raise ``spi_cs_n`` once to clear the frame guard, then hold it low.
 #. With ``scan_en`` at 1, shift a pattern in at 25 MHz, 861 cycles.
 #. With ``scan_en`` at 0, apply the capture cycles.
