@@ -12,7 +12,9 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The second sign-off (runs/signoff_second.rst) is the latest run on a complete layout.
+The final run (runs/release_1.0.rst) is the latest run on a complete layout.
+Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
+text says so.
 
 Pads
 ----
@@ -24,8 +26,8 @@ Bond pads are 70 um square, at a pitch of about 85.7 um on the north, east and s
 on the west edge.
 The table gives the pads in order along each edge, west to east on the north and south edges and south to
 north on the east and west edges, with the centre of each bond pad from the lower left corner of the die.
-The positions are read from the final database of the first sign-off, and the floorplan of the current
-flow places every pad at the same point.
+The positions are those of the final layout of the final run (runs/release_1.0.rst), rounded to 1 um, and they
+are the same as in the first sign-off.
 
 .. csv-table:: Pads
    :header: Edge, Order, Pad, Direction, Cell, x (um), y (um)
@@ -139,8 +141,8 @@ Supplies
      -
 
 The core pads feed a ring on TopMetal1 and TopMetal2 around the core.
-The functional peak of 75.5 mW (second sign-off) is about 63 mA at 1.2 V, or about 10 mA for each VDD
-pad if the pads share it evenly.
+The functional peak of 78.3 mW in the final run (runs/release_1.0.rst) is about 65 mA at 1.2 V, or
+about 11 mA for each VDD pad if the pads share it evenly.
 The I/O supply current depends on the board load of the 12 outputs, which sign-off takes as 10 pF each.
 
 Clocks
@@ -210,38 +212,70 @@ the margins inside the chip.
      - take each byte at the rising edge of ``sym_clk``, within 15 ns of board skew and setup, with no hold
        after the edge
 
-.. list-table:: Output port slack, worst over the outputs
+.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.0.rst)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Setup (ns)
      - Hold (ns)
-     - Run
    * - func and bist
      - slow
-     - 8.586 (``sym_data[7]``)
-     - 6.099 (``spi_miso``)
-     - first sign-off
+     - 8.713 (``sym_data[4]``)
+     - 6.133 (``spi_miso``)
+   * - func and bist
+     - typical
+     - 9.141 (``sym_data[4]``)
+     - 3.540 (``spi_miso``)
    * - func and bist
      - fast
-     - 9.319 (``sym_data[7]``)
-     - 2.288 (``spi_miso``)
-     - first sign-off
+     - 9.372 (``sym_data[4]``)
+     - 2.297 (``spi_miso``)
    * - shift and capture
      - slow
-     - 4.857 (``spi_miso``)
-     - 7.684 (``sym_data[6]``)
-     - first sign-off
+     - 4.740 (``spi_miso``)
+     - 7.956 (``sym_data[4]``)
+   * - shift and capture
+     - typical
+     - 8.575 (``spi_miso``)
+     - 4.710 (``sym_data[4]``)
    * - shift and capture
      - fast
-     - 10.599 (``spi_miso``)
-     - 3.031 (``sym_data[6]``)
-     - first sign-off
+     - 10.539 (``spi_miso``)
+     - 3.131 (``sym_data[0]``)
 
-The record of the second sign-off gives no figure for each port.
-In that run the registers at the ports of each clock were within the command's skew bound of each other
-(port skew, check clocks).
+The slacks are those of the sign-off's slack check, whose output delays are the budgets above.
+The registers at the ports of each clock must also lie within the command's skew bound of each other
+(check clocks, port skew), and they did in every mode and corner of that run.
+
+.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.0.rst)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Port registers
+     - Bound (ns)
+     - Skew (ns)
+   * - ``clk``
+     - func and bist
+     - 10
+     - 0.5
+     - 0.120 (slow)
+   * - ``adc_clk``
+     - func and bist
+     - 32
+     - 3.9062
+     - 0.430 (slow)
+   * - ``spi_sclk``
+     - func and bist
+     - 35
+     - 1.5
+     - 0.003 (slow)
+   * - ``clk``
+     - shift and capture
+     - 6,664
+     - 1.2
+     - 0.812 (slow)
 
 Resets
 ------
@@ -443,8 +477,8 @@ The BIST overwrites every macro, so the tap coefficients must be loaded again af
      - Value
      - Run
    * - Every bench run on the synthesized and the final netlist, BIST included
-     - 24 of 24 pass, the BIST run ending with BIST_DONE 0x1FF and BIST_FAIL 0
-     - second sign-off, ``signoff`` gatesim
+     - 24 of 24 pass
+     - final run (runs/release_1.0.rst), ``signoff`` gatesim
 
 Power
 -----
@@ -467,34 +501,25 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
      - Run
    * - Functional peak
      - typical
-     - 75.5
-     -
-     - second sign-off, ``signoff`` power
-   * - Functional peak
-     - typical
-     - 75.0
+     - 78.3
      - 4.8
-     - first sign-off, ``signoff`` power
+     - final run (runs/release_1.0.rst), ``signoff`` power
    * - Shift
      - typical
      - 48.6
      - 9.6
-     - second sign-off, scripts/check_ir_shift.tcl
-   * - Shift
-     - typical
-     - 48.1
-     - 9.5
-     - first sign-off, scripts/check_ir_shift.tcl
+     - second sign-off (the final run had not yet run it), scripts/check_ir_shift.tcl
    * - Both
      - slow, fast
      - not measured
      -
      -
 
-In the first sign-off the functional 75.0 mW was 34.4 mW in the clock network, 19.0 mW in sequential
-cells, 6.5 mW in combinational cells, 10.3 mW in the SRAMs and 4.8 mW in the pads, with 16 uW of leakage.
+In the final run (runs/release_1.0.rst) the functional 78.3 mW was 35.5 mW in the clock network,
+20.9 mW in sequential cells, 6.8 mW in combinational cells, 10.3 mW in the SRAMs and
+4.8 mW in the pads, with 17 uW of leakage.
 The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
-Shift draws three to five times its estimate, and a fifth of it is in the pads.
+Shift draws 3.2 to 4.9 times its estimate, and 20% of it is in the pads.
 
 IR drop
 -------
@@ -515,27 +540,17 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - VSS drop
      - Run
    * - Functional peak
-     - 75.5
-     - 0.36%
-     - 0.37%
-     - second sign-off, ``signoff`` ir
-   * - Functional peak
-     - 75.0
-     - 3.77 mV, 0.31%
-     - 3.85 mV, 0.32%
-     - first sign-off, ``signoff`` ir
+     - 78.3
+     - 4.30 mV, 0.36%
+     - 4.32 mV, 0.36%
+     - final run (runs/release_1.0.rst), ``signoff`` ir
    * - Shift
      - 48.6
      - 1.84 mV, 0.153%
      - 1.82 mV, 0.152%
-     - second sign-off, scripts/check_ir_shift.tcl
-   * - Shift
-     - 48.1
-     - 1.80 mV, 0.150%
-     - 1.70 mV, 0.142%
-     - first sign-off, scripts/check_ir_shift.tcl
+     - second sign-off (the final run had not yet run it), scripts/check_ir_shift.tcl
 
-.. list-table:: Worst points, first sign-off
+.. list-table:: Worst points, final run (runs/release_1.0.rst)
    :header-rows: 1
 
    * - Workload
@@ -544,22 +559,14 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - Pin
    * - Functional peak
      - VDD
-     - (1,291.92, 1,433.13)
-     - u_core/u_eq/delaybuf_1_tree_g1
+     - (1,110.48, 1,129.71)
+     - clock_west_g17489/VDD, Metal1
    * - Functional peak
      - VSS
-     - (1,112.40, 1,103.37)
-     - u_core/u_crt/clock_balance_g17939
-   * - Shift
-     - VDD
-     - (1,146.00, 1,009.26)
-     - FILLER_171_1631/VDD, Metal1 followpin
-   * - Shift
-     - VSS
-     - (1,112.40, 1,103.37)
-     - u_core/u_crt/clock_balance_g17939/VSS, Metal1
+     - (1,113.56, 1,080.78)
+     - wire8172/VSS, Metal1
 
-Both workloads peak within 350 um of the core centre (1,134, 1,134), where the four group trees start.
+The functional peak lies within 60 um of the core centre (1,134, 1,134), where the four group trees start.
 The SRAMs enter the solve as their LEF abstracts, with each macro's current drawn at its supply pins,
 so the drop inside a macro is not included, and for the SRAM arrays these figures are estimates.
 
@@ -573,6 +580,17 @@ scripts/ir_picture.py draws the same map from those files::
    python3 scripts/ir_picture.py ir_functional.png --die 0 0 2268 2268 \
      --rail VDD 1.2 build/signoff/demod_chip/ir/VDD.voltage.csv \
      --rail VSS 0 build/signoff/demod_chip/ir/VSS.voltage.csv
+
+The maps of the final run (runs/release_1.0.rst) are kept as records under runs/pictures/.
+ir_functional.png was drawn by scripts/ir_picture.py with the command above from the voltage files of
+that run's ir check.
+Each map has its own scale, from no drop to the larger worst drop of its two rails, and is grey where no
+supply pin lies.
+
+.. figure:: ../runs/pictures/ir_functional.png
+
+   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.0.rst)
+
 
 Hand-off views
 --------------
@@ -610,9 +628,10 @@ They are build products and are not kept in the repository.
      - every cell of every chain in order, with its group and edge
    * - IR results
      - build/checks/ir_shift/, build/signoff/demod_chip/ir/
-     - static drop on VDD and VSS for shift and for the functional peak, with the drop map of shift
+     - static drop on VDD and VSS for shift and for the functional peak, with the drop map of shift; the
+       maps of both workloads in the final run are kept in runs/pictures/
    * - BIST simulation
-     - build/signoff/demod_chip/gatesim/
+     - build/signoff/demod_chip/gatesim/, build/bist/final/
      - the memory BIST run on the final netlist, passing on all nine macros
 
 The Liberty views are written by ``write_timing_model`` with the functional constraints, which model
@@ -623,43 +642,95 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The second sign-off ended with SIGNOFF FAIL.
-Every miss stands in signoff/pending with its figure, and the table gives them as that run measured them.
+The final run (runs/release_1.0.rst) ended with SIGNOFF FAIL, and its last line reads::
+
+   SIGNOFF FAIL demod_chip (not signed off): 22 passed; failed: routing, drc, lvs, parasitics; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The table gives every item that failed in it, as that run measured it.
+These items are not covered by a row of signoff/pending: routing:opens, routing:rules/Min_Area/Metal5,
+routing:rules/Min_Width/TopMetal1, drc:rule/M5.d, drc:rule/TM1.a, lvs:opens, parasitics:slow_1p08V_125C,
+parasitics:typ_1p20V_25C, parasitics:fast_1p32V_m40C.
+
+Five clock nets of the final layout are open (``u_core/u_crt/clock_trunk_g27480``, ``clock_split_net_g07523``,
+``clock_split_net_g17546``, ``clock_split_net_g27570``, ``clock_split_net_g37581``), which routing (opens),
+parasitics and lvs (opens) report. The timing, clock and power figures of that run therefore carry no
+parasitics on those nets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Check and item
      - Target
-     - Second sign-off
-   * - Setup, func, slow corner
-     - no negative slack
-     - -2.924 ns on 379 endpoints, mostly in the pilot loops
-   * - Hold
-     - no negative slack
-     - -0.026 ns (func, fast), -0.074 ns (shift, fast)
-   * - Setup, shift, from ``rst_n``
-     - no negative slack
-     - -0.049 ns on 8 endpoints
-   * - Clock pin slew, typical corner
-     - 150 ps
-     - 341 ps on 23 of 6,888 pins, in the gated tree of the descrambler
+     - Final run
+   * - routing: opens
+     - no fault
+     - 5 of 57552 signal nets open: u_core/u_crt/clock_trunk_g27480 (u_core/u_crt/clock_trunk_end_g27481/A on Metal1 at 1103.330 1135.685 um does not reach u_core/u_crt/clock_trunk_start_g27482/X), clock_split_net_g07523 ...
+   * - routing: rules/Min_Area/Metal5
+     - no fault
+     - 4 in build/signoff/demod_chip/routing/violations.txt: clock_split_net_g07523 at 1385.280 882.000 um, clock_split_net_g07523 at 1443.840 882.000 um, clock_split_net_g17546 at 1814.400 666.120 um and 1 more
+   * - routing: rules/Min_Width/TopMetal1
+     - no fault
+     - 4 in build/signoff/demod_chip/routing/violations.txt: clock_split_net_g37581 at 1166.540 1183.980 um, clock_split_net_g37581 at 1166.540 1362.480 um, u_core/u_crt/clock_trunk_g27480 at 1016.060 1137.360 um and 1 more
+   * - routing: top_layer
+     - no fault
+     - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, adc_a_i[2] on TopMetal2 at 620.000 105.000 um, adc_a_i[3] on TopMetal2 at 706.000 105.000 um, ...
+   * - drc: rule/M5.d
+     - no fault
+     - 4 of 'Min. Metal5 area (µm²) = 0.144' at (1103.04, 1136.52) in demod_chip, (1814.40, 666.12) in demod_chip, (1443.84, 882.00) in demod_chip and 1 more
+   * - drc: rule/TM1.a
+     - no fault
+     - 4 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (1166.54, 1183.98) in demod_chip, (1166.54, 1362.48) in demod_chip, (1016.06, 1137.36) in demod_chip and 1 more
+   * - lvs: opens
+     - no fault
+     - 5 opens: u_core/u_crt/clock_trunk_g27480 is in 2 pieces, the smallest with u_core/u_crt/clock_trunk_end_g27481/A (1098.48, 1135.89), clock_split_net_g07523 is in 2 pieces, the smallest with clock_strip_g0_17487/A ...
+   * - parasitics: slow_1p08V_125C
+     - no fault
+     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
+   * - parasitics: typ_1p20V_25C
+     - no fault
+     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
+   * - parasitics: fast_1p32V_m40C
+     - no fault
+     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
+   * - slack: setup, func and bist, slow corner
+     - at least 0 ns
+     - -0.71853 ns, u_core/u_pl/u_correlator.timing_parity$_DFFE_PN0P_/Q to u_core/u_pl/u_arithmetic.u_multiplier.a[15]$_DFFE_PN0P_/D; 5 of 15302 endpoints miss, by 1.962 ns in all
+   * - slack: hold, func and bist, slow corner
+     - at least 0 ns
+     - -0.15762 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 20 of 15198 endpoints miss, by 1.254 ns in all
+   * - slack: hold, func and bist, typical corner
+     - at least 0 ns
+     - -0.18791 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 42 of 15198 endpoints miss, by 3.837 ns in all
+   * - slack: hold, func and bist, fast corner
+     - at least 0 ns
+     - -0.19842 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 97 of 15198 endpoints miss, by 8.674 ns in all
+   * - slack: hold, shift, typical corner
+     - at least 0 ns
+     - -0.041254 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 2 of 14246 endpoints miss, by 0.05998 ns in all
+   * - slack: hold, shift, fast corner
+     - at least 0 ns
+     - -0.086963 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 6 of 14246 endpoints miss, by 0.2756 ns in all
+   * - slack: hold, capture, typical corner
+     - at least 0 ns
+     - -0.041227 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 2 of 14246 endpoints miss, by 0.05993 ns in all
+   * - slack: hold, capture, fast corner
+     - at least 0 ns
+     - -0.086942 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 6 of 14246 endpoints miss, by 0.2756 ns in all
+   * - clocks: slew, every mode, typical corner
+     - at most 150 ps
+     - 385.94 ps, u_core/u_fe/u_capture.captured[16]$_DFF_PN0_/CLK; 10 of 7116 pins over
+   * - electrical: slew, every mode, slow corner
+     - at most 0.5952 ns
+     - 34 pins over; worst u_core/u_eq/gen_bank[1].u_bank.u_macro/A_DIN[7] 0.7703 ns, u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[54] 0.7537 ns
+   * - electrical: capacitance, every mode, slow corner
+     - at most 300 fF
+     - 1 pins over; worst u_core/u_eq/_5520_/Y 328.4 fF
    * - Clock insertion and skew (scripts/check_clocks.tcl)
      - 3.5 ns and 0.6 ns
-     - up to 3.793 ns (falling groups in shift), skew 0.951 ns at the slow and 0.674 ns at the fast corner
-   * - Slew, capacitance and fanout, slow corner
-     - Liberty limits, fanout 8
-     - 457 slew, 163 capacitance and 1 fanout misses, worst the ``test_mode`` pad output at 3.961 ns
-   * - Antenna
-     - kit ratio
-     - 26 nets, ratio up to 518
-   * - Top routing layer
-     - TopMetal1
-     - a fault of the command: it counts the 70 um TopMetal2 bond pads of the signal ports as signal
-       wiring, while no routed wire lies above TopMetal1
+     - not yet run in the final run; in the second sign-off up to 3.793 ns (falling groups in shift), skew 0.951 ns at the slow and 0.674 ns at the fast corner
 
-The ECO stage, which repairs slew, capacitance, hold and setup on the extracted wires, was not applied
-to the signed-off database.
+The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
+wires, before the sign-off.
 The shift workload's IR drop is measured by the project's own script in place of the sign-off, for the
 reason given above.
 Power and IR drop are measured at the typical corner only, and the change of ``scan_en`` between shift
