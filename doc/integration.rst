@@ -425,17 +425,17 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - Value
      - Run
    * - Flops on the chains
-     - 6,884, chains of 860 to 861 flops (0.12% apart against 5%)
-     - second sign-off, ``make place``
+     - 7,112, 8 chains of 889 flops each, equal in length against 5%
+     - final run (runs/release_1.0.rst), scan shift simulation
    * - Lockup latches
      - 3
-     - second sign-off, scan shift simulation
+     - final run (runs/release_1.0.rst), scan shift simulation
    * - Shift clock
-     - 25 MHz, 34.4 us for one chain load of 861 cycles
+     - 25 MHz, 35.56 us for one chain load of 889 cycles
      -
    * - Shift through every chain on the final netlist
-     - passes, 1,786 shift cycles
-     - second sign-off, scan shift simulation
+     - passes, 1,842 shift cycles
+     - final run (runs/release_1.0.rst), scan shift simulation
 
 The test sequence is:
 
@@ -443,7 +443,7 @@ The test sequence is:
 #. Release ``rst_n`` in the input window of a left-out ``clk`` pulse, and resume ``clk`` after two
    left-out pulses.
 #. Raise ``spi_cs_n`` once to clear the frame guard, then hold it low.
-#. With ``scan_en`` at 1, shift a pattern in at 25 MHz, 861 cycles.
+#. With ``scan_en`` at 1, shift a pattern in at 25 MHz, 889 cycles.
 #. With ``scan_en`` at 0, apply the capture cycles.
 #. With ``scan_en`` at 1, shift the response out on ``sym_data[7:0]`` while the next pattern shifts in.
 #. After test, assert ``rst_n`` for its minimum length with ``test_mode`` low before functional use.
@@ -479,6 +479,9 @@ The BIST overwrites every macro, so the tap coefficients must be loaded again af
    * - Every bench run on the synthesized and the final netlist, BIST included
      - 24 of 24 pass
      - final run (runs/release_1.0.rst), ``signoff`` gatesim
+   * - BIST on the final netlist in the bist mode (scripts/bist_sim.py, ``make bist-sim``)
+     - every macro passes, 9 of 9, BIST_DONE 0x1FF and BIST_FAIL 0, 23,075 cycles from the first macro access to the last
+     - final run (runs/release_1.0.rst), BIST simulation
 
 Power
 -----
