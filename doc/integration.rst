@@ -509,9 +509,9 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
      - final run (runs/release_1.0.rst), ``signoff`` power
    * - Shift
      - typical
-     - 48.6
-     - 9.6
-     - second sign-off (the final run had not yet run it), scripts/check_ir_shift.tcl
+     - 50.2
+     - 9.3
+     - final run (runs/release_1.0.rst), scripts/check_ir_shift.tcl
    * - Both
      - slow, fast
      - not measured
@@ -522,7 +522,7 @@ In the final run (runs/release_1.0.rst) the functional 78.3 mW was 35.5 mW in th
 20.9 mW in sequential cells, 6.8 mW in combinational cells, 10.3 mW in the SRAMs and
 4.8 mW in the pads, with 17 uW of leakage.
 The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
-Shift draws 3.2 to 4.9 times its estimate, and 20% of it is in the pads.
+Shift draws 3.3 to 5.0 times its estimate, and 19% of it is in the pads.
 
 IR drop
 -------
@@ -548,10 +548,10 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - 4.32 mV, 0.36%
      - final run (runs/release_1.0.rst), ``signoff`` ir
    * - Shift
-     - 48.6
-     - 1.84 mV, 0.153%
-     - 1.82 mV, 0.152%
-     - second sign-off (the final run had not yet run it), scripts/check_ir_shift.tcl
+     - 50.2
+     - 1.92 mV, 0.160%
+     - 2.09 mV, 0.174%
+     - final run (runs/release_1.0.rst), scripts/check_ir_shift.tcl
 
 .. list-table:: Worst points, final run (runs/release_1.0.rst)
    :header-rows: 1
@@ -568,8 +568,16 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - VSS
      - (1,113.56, 1,080.78)
      - wire8172/VSS, Metal1
+   * - Shift
+     - VDD
+     - (1,110.48, 1,129.71)
+     - clock_west_g17489/VDD, Metal1
+   * - Shift
+     - VSS
+     - (1,113.56, 1,080.78)
+     - wire8172/VSS, Metal1
 
-The functional peak lies within 60 um of the core centre (1,134, 1,134), where the four group trees start.
+Both workloads peak within 60 um of the core centre (1,134, 1,134), where the four group trees start.
 The SRAMs enter the solve as their LEF abstracts, with each macro's current drawn at its supply pins,
 so the drop inside a macro is not included, and for the SRAM arrays these figures are estimates.
 
@@ -586,7 +594,8 @@ scripts/ir_picture.py draws the same map from those files::
 
 The maps of the final run (runs/release_1.0.rst) are kept as records under runs/pictures/.
 ir_functional.png was drawn by scripts/ir_picture.py with the command above from the voltage files of
-that run's ir check.
+that run's ir check, and ir_shift.png is the drop map that scripts/check_ir_shift.tcl wrote in that run,
+copied unchanged.
 Each map has its own scale, from no drop to the larger worst drop of its two rails, and is grey where no
 supply pin lies.
 
@@ -594,6 +603,10 @@ supply pin lies.
 
    Static drop of the functional peak, VDD and VSS, final run (runs/release_1.0.rst)
 
+
+.. figure:: ../runs/pictures/ir_shift.png
+
+   Static drop of shift, VDD and VSS, final run (runs/release_1.0.rst)
 
 Hand-off views
 --------------
