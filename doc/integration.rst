@@ -743,7 +743,7 @@ parasitics on those nets.
      - 1 pins over; worst u_core/u_eq/_5520_/Y 328.4 fF
    * - Clock insertion and skew (scripts/check_clocks.tcl)
      - 3.5 ns and 0.6 ns
-     - not yet run in the final run; in the second sign-off up to 3.793 ns (falling groups in shift), skew 0.951 ns at the slow and 0.674 ns at the fast corner
+     - up to 3.895 ns (rising groups, func) and 4.311 ns (falling groups, shift), skew 1.052 ns (func) and 1.281 ns (shift) at the slow corner and 0.617 ns at the fast corner, final run (runs/release_1.0.rst)
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires, before the sign-off.

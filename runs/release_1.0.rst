@@ -107,4 +107,38 @@ banks 2 and 3) come from, after the ECO's hold repair had cleared them on its es
 Project scripts
 ---------------
 
-See the closing lines of ``make signoff`` (build/ci/*.log); the figures are in the README table.
+``make signoff`` ended with ``ci: 8 passed, 2 failed`` (failed steps: signoff, clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Verdict
+     - Figure
+   * - layout (GDS, views, chain description)
+     - pass
+     - 
+   * - bist-sim
+     - pass
+     - 9 of 9 macros, zero delay
+   * - scan-sim
+     - pass
+     - 8 chains of 889 flops, 3 lockup latches
+   * - ir-shift
+     - pass
+     - VDD 0.160%, VSS 0.174% at 50.2 mW
+   * - clocks (check_clocks)
+     - fail
+     - insertion up to 3.895 ns rising and 4.311 ns falling at the slow corner, skew 1.052 ns (func) and
+       1.281 ns (shift), 0.617 ns at the fast corner
+   * - tm2
+     - pass
+     - 0 pairs
+   * - hold-buffers
+     - pass
+     - 1.69% of standard-cell area
+   * - utilization, reset-x
+     - pass
+     - 
+
+Against the README before this run every figure changed, and the README now gives this run's figures.

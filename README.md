@@ -30,18 +30,18 @@ Each figure names its run; "final run" is runs/release_1.0.rst (commit 532ead3).
 | Setup, every mode, extracted | no negative slack | -0.719 ns (func, slow), 5 endpoints | final run |
 | Hold, every mode and corner, extracted | no negative slack | -0.198 ns (func, fast), 97 endpoints; -0.087 ns (shift, fast) | final run |
 | Global route against routed timing | within about 0.2 ns | -0.115 against -0.518 ns | final run, runs/estimate_correlation.rst |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | @@CLOCKS@@ | final run (check_clocks), runs/clock_trials.rst |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | insertion up to 3.895 ns (rising, func) and 4.311 ns (falling groups, shift); skew 1.052 ns (func) and 1.281 ns (shift) at the slow corner, 0.617 ns at the fast | final run (check_clocks), runs/clock_trials.rst |
 | Clock pin slew, typical corner | 150 ps | up to 386 ps on 10 pins | final run |
 | Slew, capacitance, fanout | no miss | 34 slew, 1 capacitance, 0 fanout misses | final run |
 | Antenna | no violation | none | final run |
 | DRC | clean | 8 markers (Metal5 area, TopMetal1 width) on the open clock nets | final run |
 | LVS | clean | 24 of 25 items; 5 clock nets open | final run |
-| Hold buffers | under 8% of cell area | @@HOLD@@ | final run (check_hold_buffers) |
+| Hold buffers | under 8% of cell area | 1.69% | final run (check_hold_buffers) |
 | Scan chains | 8, within 5% | 8 chains, scan shift through every chain passes on the final netlist | final run (scan-sim) |
 | BIST on the final netlist | every macro passes | 9 of 9, zero delay | final run (bist-sim), runs/bist_final_netlist.rst |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | final run |
 | Static IR drop, functional workload | 1.6% | VDD 0.358%, VSS 0.360% | final run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | @@IRSHIFT@@ | final run (check_ir_shift) |
+| Static IR drop, shift workload | 1.6% | VDD 0.160%, VSS 0.174% at 50.2 mW | final run (check_ir_shift) |
 | Functional power, typical corner | | 78.3 mW | final run (signoff power) |
 
 ## What is closed and what is open
