@@ -207,3 +207,12 @@ The records below give the cause, the fix and the figures.
      - not run
      - 
      - clock_trials.rst
+   * - release 1.0, make signoff
+     - GDS, ECO applied, sign-off command
+     - -0.719
+     - -2.0 (func, slow)
+     - -0.198 (func, fast)
+     - 0
+     - 8 markers on 5 open clock nets
+     - 1,026,400 (cell_area_um2 of the command)
+     - release_1.0.rst
