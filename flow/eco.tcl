@@ -48,6 +48,53 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_nets clock nets and their drivers kept"
 
+# The clock trunk and strip feeds carry a non-default rule. Read back from the database into an ECO
+# route, such a net was rerouted in part, and the first ECO left five of them open, each with Metal5
+# and TopMetal1 pieces under the minimum area and width, where the routing stage, which routes them
+# from their guides alone, left them whole. Before each route of this stage their wires are therefore
+# removed, and they are routed anew from the trunk guides of the global routing stage, which are put
+# back wherever a repair has replaced them.
+set ndr_guides {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    dict set ndr_guides [$net getName] [list [llength [$net getITerms]] $guides]
+  }
+}
+
+proc route_ndr_nets_anew {} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name entry} $::ndr_guides {
+    lassign $entry terms guides
+    set net [$block findNet $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net setDoNotTouch $kept
+    # a net that gained a diode keeps the guides that reach it
+    if {[llength [$net getITerms]] == $terms} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach guide $guides {
+        lassign $guide layer via_layer box
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] 0
+      }
+      incr restored
+    }
+  }
+  puts "eco: [dict size $::ndr_guides] non-default-rule nets to be routed anew, $restored on their trunk guides"
+}
+
 # record the database before the edits
 set masters {}
 foreach inst [$block getInsts] {
@@ -106,6 +153,7 @@ foreach net $touched_nets {
 puts "eco: [llength $touched_cells] cells and [llength $touched_nets] nets changed"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+route_ndr_nets_anew
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # the antenna repair connects diodes to clock nets too, which a do-not-touch net refuses (ODB-0373)
@@ -125,6 +173,7 @@ foreach inst [$block getInsts] {
 set round 0
 while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  route_ndr_nets_anew
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20
   incr round
 }

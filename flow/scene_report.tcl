@@ -34,6 +34,16 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$electrical > 0} {
   lappend misses "$electrical slew, capacitance and fanout misses"
 }
+# a net that the extraction covers only in part is open in the layout
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "scene report: no count of partially annotated drivers in: $annotation"
+}
+if {$partial > 0} {
+  lappend misses "$partial nets with partial parasitics (open)"
+}
 set summary [expr {[llength $misses] ? [join $misses {, }] : {none}}]
 puts "$stage misses: $summary"
 set report [open $report_dir/${stage}_scenes.txt a]
