@@ -24,7 +24,66 @@ if {$repair eq "off"} {
   exit 0
 }
 
-# the clock network stays as built and routed
+# record the database before the edits
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# clock pins whose slew at the slow corner is over the bar get a buffer beside them
+# The sign-off's clock pin slew limit is 150 ps at the typical corner. On the first ECO's layout the
+# flow's slow-corner extraction read 0.466 ns on a capture register's clock pin where the sign-off read
+# 0.386 ns at the typical corner, on the same clock net, which the ECO had left alone: 1.2 times, so the
+# bar here is 0.18 ns at the slow corner.
+proc buffer_far_clock_sinks {bar} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach {name root} $::clock_root_nets {
+    lassign [clock_network $root] nets sinks
+    foreach iterm $sinks {
+      set net [$iterm getNet]
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $pin_name]
+      if {[llength $pin] != 1} {
+        error "clock sink buffers: no pin $pin_name"
+      }
+      if {[get_property $pin slew_max] > $bar} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+  }
+  set count 0
+  dict for {net_name iterms} $groups {
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set n [llength $iterms]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {$xs / $n / double($dbu)}] [expr {$ys / $n / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location $location \
+      -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+    puts "clock sink buffers: $n pins of $net_name at $location"
+    incr count
+  }
+  return $count
+}
+
+# edits from here on are routed again by the incremental global route
+global_route -start_incremental
+set ::clock_root_nets [clock_roots]
+set sink_buffers [buffer_far_clock_sinks 0.18]
+puts "eco: $sink_buffers clock sink buffers"
+
+# the clock network stays as built and routed, apart from the sink buffers above
 # A first ECO resized cells on the trunk and strip nets, whose wires it then removed, and the route that
 # followed left five of them open, with TopMetal1 and Metal5 shapes under the minimum width and area.
 set ::clock_root_nets [clock_roots]
@@ -95,20 +154,24 @@ proc route_ndr_nets_anew {} {
   puts "eco: [dict size $::ndr_guides] non-default-rule nets to be routed anew, $restored on their trunk guides"
 }
 
-# record the database before the edits
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
 # slew, capacitance and fanout on the extracted wires, then hold in every mode, then setup, by buffers
 # and sizing only
 # Buffer removal is left out of the setup repair, since it crashes in the resizer with several modes loaded.
 # The hold margin of 0.1 ns covers the rerouted wires: with 0.03 ns a first ECO read 0.033 ns on its
 # estimate and -0.067 ns after the route.
+# The design repair has no parasitics for the nets that it creates (EST-0027), so it sizes a new buffer
+# against pin loads alone: a first ECO split long wires with sg13g2_buf_1 cells that then drove up to
+# 167 fF of routed wire at 1.06 ns of slew, and a path from the correlator into the pilot arithmetic went
+# from +0.009 ns to -0.719 ns. Its new buffers therefore get at least the drive of sg13g2_buf_4.
 repair_design -max_wire_length 800
+set design_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr design_buffers
+  }
+}
+puts "eco: $design_buffers buffers of the design repair set to sg13g2_buf_4"
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
