@@ -7,7 +7,7 @@ VIEW_TECH_LEF = $(shell sed -n -E 's/^set orfs\(TECH_LEF\) \{(.*)\}$$/\1/p' $(FL
 VIEW_CELL_LEFS = $(shell sed -n -E 's/^set orfs\((SC_LEF|ADDITIONAL_LEFS)\) \{(.*)\}$$/\2/p' $(FLOW_VIEWS))
 BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl flow/fanout_trees.tcl
 
-.PHONY: cts global-route route eco finish gds do-gds
+.PHONY: cts global-route route eco electrical finish gds do-gds
 
 cts: place
 	@$(STAGE) cts --inputs $(call STAMP,place) flow/cts.tcl $(BACKEND_COMMON) \
@@ -32,15 +32,27 @@ eco: route
 	  --outputs $(FLOW_BUILD)/db/eco.odb $(FLOW_BUILD)/db/eco_slow.spef $(FLOW_BUILD)/db/eco_fast.spef \
 	  -- bash -c "$(OPENROAD) flow/eco.tcl && REPORT_STAGE=eco $(OPENROAD) flow/scene_report.tcl"
 
-# a development gate on what the ECO left; the sign-off build sets ECO_GATE=off and takes the layout on
+# development gates on what each ECO round left; the sign-off build sets ECO_GATE=off and takes the layout on
 ECO_GATE ?= on
 .PHONY: eco-gate
 eco-gate: eco
 	@grep -q '^misses: none$$' $(FLOW_BUILD)/reports/eco_scenes.txt || { grep '^misses' $(FLOW_BUILD)/reports/eco_scenes.txt; \
 	  if [ "$(ECO_GATE)" = off ]; then echo "eco gate: off, the layout goes on"; else exit 1; fi; }
 
-finish: eco-gate
-	@$(STAGE) finish --inputs $(call STAMP,eco) flow/finish.tcl $(BACKEND_COMMON) \
+# a second, scripted ECO round for the slew and capacitance misses that the first leaves
+electrical: eco
+	@$(STAGE) electrical --inputs $(call STAMP,eco) flow/eco_electrical.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
+	  --outputs $(FLOW_BUILD)/db/electrical.odb $(FLOW_BUILD)/db/electrical_slow.spef \
+	  $(FLOW_BUILD)/db/electrical_fast.spef \
+	  -- bash -c "$(OPENROAD) flow/eco_electrical.tcl && REPORT_STAGE=electrical $(OPENROAD) flow/scene_report.tcl"
+
+.PHONY: electrical-gate
+electrical-gate: electrical
+	@grep -q '^misses: none$$' $(FLOW_BUILD)/reports/electrical_scenes.txt || { grep '^misses' $(FLOW_BUILD)/reports/electrical_scenes.txt; \
+	  if [ "$(ECO_GATE)" = off ]; then echo "electrical gate: off, the layout goes on"; else exit 1; fi; }
+
+finish: electrical-gate
+	@$(STAGE) finish --inputs $(call STAMP,electrical) flow/finish.tcl $(BACKEND_COMMON) \
 	  --outputs $(FLOW_BUILD)/db/final.odb $(FINAL_RESULTS)/final.def $(FINAL_RESULTS)/final.v \
 	  -- $(OPENROAD) flow/finish.tcl
 

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/clock_network.tcl
 set ::clock_tree_built 1
-open_stage eco
+open_stage electrical
 
 set block [ord::get_db_block]
 set result_dir $build_dir/results/$design
