@@ -4,7 +4,7 @@ source flow/clock_network.tcl
 # A second, scripted ECO round on the routed and extracted ECO layout, for the slew and capacitance
 # misses that the first round leaves: the antenna diodes that its last routes add load nets after its
 # repair, and on long wires into SRAM data pins the wire's own resistance takes the slew at the pin
-# over the macro's 0.6 ns limit while the driver's own slew is within it (on the first ECO's layout,
+# over the macro's 0.6 ns limit while the driver's own slew is within it (on the ECO stage's layout,
 # 0.58 ns at an o21ai_1 and 0.77 ns at the tap bank pin that it drives), which no sizing of the driver
 # mends.
 open_scenes eco eco
