@@ -233,16 +233,16 @@ the margins inside the chip.
      - 2.297 (``spi_miso``)
    * - shift and capture
      - slow
-     - 4.740 (``spi_miso``)
-     - 7.956 (``sym_data[4]``)
+     - 4.743 (``spi_miso``)
+     - 8.034 (``sym_data[4]``)
    * - shift and capture
      - typical
-     - 8.575 (``spi_miso``)
-     - 4.710 (``sym_data[4]``)
+     - 8.579 (``spi_miso``)
+     - 4.757 (``sym_data[4]``)
    * - shift and capture
      - fast
-     - 10.539 (``spi_miso``)
-     - 3.131 (``sym_data[0]``)
+     - 10.543 (``spi_miso``)
+     - 3.164 (``sym_data[4]``)
 
 The slacks are those of the sign-off's slack check, whose output delays are the budgets above.
 The registers at the ports of each clock must also lie within the command's skew bound of each other
@@ -260,12 +260,12 @@ The registers at the ports of each clock must also lie within the command's skew
      - func and bist
      - 10
      - 0.5
-     - 0.120 (slow)
+     - 0.090 (slow)
    * - ``adc_clk``
      - func and bist
      - 32
      - 3.9062
-     - 0.430 (slow)
+     - 0.367 (slow)
    * - ``spi_sclk``
      - func and bist
      - 35
@@ -275,7 +275,7 @@ The registers at the ports of each clock must also lie within the command's skew
      - shift and capture
      - 6,664
      - 1.2
-     - 0.812 (slow)
+     - 0.560 (slow)
 
 Resets
 ------
@@ -544,13 +544,13 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - Run
    * - Functional peak
      - 78.3
-     - 4.30 mV, 0.36%
-     - 4.32 mV, 0.36%
+     - 4.17 mV, 0.347%
+     - 4.31 mV, 0.359%
      - final run (runs/release_1.0.rst), ``signoff`` ir
    * - Shift
      - 50.2
-     - 1.92 mV, 0.160%
-     - 2.09 mV, 0.174%
+     - 1.89 mV, 0.158%
+     - 2.08 mV, 0.174%
      - final run (runs/release_1.0.rst), scripts/check_ir_shift.tcl
 
 .. list-table:: Worst points, final run (runs/release_1.0.rst)
@@ -658,19 +658,14 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.0.rst) ended with SIGNOFF FAIL, and its last line reads::
+The final run (runs/release_1.0.rst) ended with SIGNOFF OPEN, and its last line reads::
 
-   SIGNOFF FAIL demod_chip (not signed off): 22 passed; failed: routing, drc, lvs, parasitics; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN demod_chip (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The table gives every item that failed in it, as that run measured it.
-These items are not covered by a row of signoff/pending: routing:opens, routing:rules/Min_Area/Metal5,
-routing:rules/Min_Width/TopMetal1, drc:rule/M5.d, drc:rule/TM1.a, lvs:opens, parasitics:slow_1p08V_125C,
-parasitics:typ_1p20V_25C, parasitics:fast_1p32V_m40C.
-
-Five clock nets of the final layout are open (``u_core/u_crt/clock_trunk_g27480``, ``clock_split_net_g07523``,
-``clock_split_net_g17546``, ``clock_split_net_g27570``, ``clock_split_net_g37581``), which routing (opens),
-parasitics and lvs (opens) report. The timing, clock and power figures of that run therefore carry no
-parasitics on those nets.
+Setup and hold in every mode and corner, DRC, LVS, the routing rules, antennas, parasitics, clock pin
+slew, port register skew, power and the functional IR drop pass in that run.
+The table gives every item that stayed open in it, as that run measured it, and the project's own clock
+check; each is under a row of signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -678,75 +673,22 @@ parasitics on those nets.
    * - Check and item
      - Target
      - Final run
-   * - routing: opens
-     - no fault
-     - 5 of 57552 signal nets open: u_core/u_crt/clock_trunk_g27480 (u_core/u_crt/clock_trunk_end_g27481/A on Metal1 at 1103.330 1135.685 um does not reach u_core/u_crt/clock_trunk_start_g27482/X), clock_split_net_g07523 ...
-   * - routing: rules/Min_Area/Metal5
-     - no fault
-     - 4 in build/signoff/demod_chip/routing/violations.txt: clock_split_net_g07523 at 1385.280 882.000 um, clock_split_net_g07523 at 1443.840 882.000 um, clock_split_net_g17546 at 1814.400 666.120 um and 1 more
-   * - routing: rules/Min_Width/TopMetal1
-     - no fault
-     - 4 in build/signoff/demod_chip/routing/violations.txt: clock_split_net_g37581 at 1166.540 1183.980 um, clock_split_net_g37581 at 1166.540 1362.480 um, u_core/u_crt/clock_trunk_g27480 at 1016.060 1137.360 um and 1 more
    * - routing: top_layer
-     - no fault
-     - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, adc_a_i[2] on TopMetal2 at 620.000 105.000 um, adc_a_i[3] on TopMetal2 at 706.000 105.000 um, ...
-   * - drc: rule/M5.d
-     - no fault
-     - 4 of 'Min. Metal5 area (µm²) = 0.144' at (1103.04, 1136.52) in demod_chip, (1814.40, 666.12) in demod_chip, (1443.84, 882.00) in demod_chip and 1 more
-   * - drc: rule/TM1.a
-     - no fault
-     - 4 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (1166.54, 1183.98) in demod_chip, (1166.54, 1362.48) in demod_chip, (1016.06, 1137.36) in demod_chip and 1 more
-   * - lvs: opens
-     - no fault
-     - 5 opens: u_core/u_crt/clock_trunk_g27480 is in 2 pieces, the smallest with u_core/u_crt/clock_trunk_end_g27481/A (1098.48, 1135.89), clock_split_net_g07523 is in 2 pieces, the smallest with clock_strip_g0_17487/A ...
-   * - parasitics: slow_1p08V_125C
-     - no fault
-     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
-   * - parasitics: typ_1p20V_25C
-     - no fault
-     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
-   * - parasitics: fast_1p32V_m40C
-     - no fault
-     - 5 of 57491 loaded nets have no or partial parasitics (unrouted or open?): u_core/u_crt/clock_trunk_g27480, clock_split_net_g07523, clock_split_net_g17546, clock_split_net_g27570, clock_split_net_g37581
-   * - slack: setup, func and bist, slow corner
-     - at least 0 ns
-     - -0.71853 ns, u_core/u_pl/u_correlator.timing_parity$_DFFE_PN0P_/Q to u_core/u_pl/u_arithmetic.u_multiplier.a[15]$_DFFE_PN0P_/D; 5 of 15302 endpoints miss, by 1.962 ns in all
-   * - slack: hold, func and bist, slow corner
-     - at least 0 ns
-     - -0.15762 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 20 of 15198 endpoints miss, by 1.254 ns in all
-   * - slack: hold, func and bist, typical corner
-     - at least 0 ns
-     - -0.18791 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 42 of 15198 endpoints miss, by 3.837 ns in all
-   * - slack: hold, func and bist, fast corner
-     - at least 0 ns
-     - -0.19842 ns, u_core/u_pl/g_engine[1].u_engine.coefficient_i[2]$_DFF_PN0_/Q to u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[50]; 97 of 15198 endpoints miss, by 8.674 ns in all
-   * - slack: hold, shift, typical corner
-     - at least 0 ns
-     - -0.041254 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 2 of 14246 endpoints miss, by 0.05998 ns in all
-   * - slack: hold, shift, fast corner
-     - at least 0 ns
-     - -0.086963 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 6 of 14246 endpoints miss, by 0.2756 ns in all
-   * - slack: hold, capture, typical corner
-     - at least 0 ns
-     - -0.041227 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 2 of 14246 endpoints miss, by 0.05993 ns in all
-   * - slack: hold, capture, fast corner
-     - at least 0 ns
-     - -0.086942 ns, u_core/u_eq/gen_bank[3].u_bank.bist_error$_DFF_P_/Q to u_core/u_eq/gen_bank[3].u_bank.read_data[2]$_DFFE_PP_/SCD; 6 of 14246 endpoints miss, by 0.2756 ns in all
-   * - clocks: slew, every mode, typical corner
-     - at most 150 ps
-     - 385.94 ps, u_core/u_fe/u_capture.captured[16]$_DFF_PN0_/CLK; 10 of 7116 pins over
+     - no signal net above TopMetal1
+     - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
    * - electrical: slew, every mode, slow corner
-     - at most 0.5952 ns
-     - 34 pins over; worst u_core/u_eq/gen_bank[1].u_bank.u_macro/A_DIN[7] 0.7703 ns, u_core/u_eq/gen_bank[2].u_bank.u_macro/A_DIN[54] 0.7537 ns
+     - Liberty's limit of each pin (2.507 ns on these cells)
+     - 6 pins over; worst u_core/u_eq/wire4467/A 2.601 ns, u_core/u_eq/_6127_/Y 2.598 ns
    * - electrical: capacitance, every mode, slow corner
      - at most 300 fF
-     - 1 pins over; worst u_core/u_eq/_5520_/Y 328.4 fF
+     - 1 pins over; worst u_core/u_eq/_5520_/Y 328.6 fF
    * - Clock insertion and skew (scripts/check_clocks.tcl)
      - 3.5 ns and 0.6 ns
-     - up to 3.895 ns (rising groups, func) and 4.311 ns (falling groups, shift), skew 1.052 ns (func) and 1.281 ns (shift) at the slow corner and 0.617 ns at the fast corner, final run (runs/release_1.0.rst)
+     - at the slow corner, insertion up to 3.966 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns on 6 pins; skew 0.958 ns (func) and 1.065 ns (shift); within both at the fast corner
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
-wires, before the sign-off.
+wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that
+the first leaves, before the sign-off (runs/eco_rounds.rst).
 The shift workload's IR drop is measured by the project's own script in place of the sign-off, for the
 reason given above.
 Power and IR drop are measured at the typical corner only, and the change of ``scan_en`` between shift

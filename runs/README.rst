@@ -207,7 +207,7 @@ The records below give the cause, the fix and the figures.
      - not run
      - 
      - clock_trials.rst
-   * - release 1.0, make signoff
+   * - third sign-off, make signoff (first attempt at release 1.0)
      - GDS, ECO applied, sign-off command
      - -0.719
      - -2.0 (func, slow)
@@ -215,4 +215,41 @@ The records below give the cause, the fix and the figures.
      - 0
      - 8 markers on 5 open clock nets
      - 1,026,400 (cell_area_um2 of the command)
+     - signoff_third.rst
+   * - ECO with the clock feeds routed anew, sized repair buffers and clock sink buffers, on the third
+       sign-off's routed database
+     - ECO
+     - +0.012
+     - 0
+     - +0.082 (func, fast)
+     - 0
+     - 0 router violations, 0 antenna; 33 slew and capacitance misses
+     - 
+     - eco_rounds.rst
+   * - electrical stage on that ECO, load pin buffers
+     - second ECO round
+     - +0.009
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router violations, 0 antenna; 7 slew and capacitance misses
+     - 
+     - eco_rounds.rst
+   * - electrical stage with driver buffers as well, left out
+     - second ECO round
+     - +0.008
+     - 0
+     - -0.020 (func, fast)
+     - 0
+     - 0 router violations, 0 antenna; 2 slew misses
+     - 
+     - eco_rounds.rst
+   * - release 1.0, make signoff
+     - GDS, ECO and electrical stage applied, sign-off command
+     - +0.009
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean
+     - 1,027,284 (cell_area_um2 of the command)
      - release_1.0.rst

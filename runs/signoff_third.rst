@@ -1,12 +1,12 @@
-Release 1.0
-===========
+Third sign-off (first attempt at release 1.0)
+=============================================
 
-Release 1.0 is **not signed off**.
+This run was first recorded as release 1.0; the release was built again after the fixes of
+runs/eco_rounds.rst (runs/release_1.0.rst).
 ``make signoff SIGNOFF_ARGS=--record`` ended with SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS and
 parasitics fail on five clock nets that the ECO stage left open, and slack, clocks and electrical stay
 open under their pending rows.
-``signoff run signoff/demod_chip.toml --release`` was not run, since the sign-off above already fails and
-the time for a second full run of the command was not left.
+``signoff run signoff/demod_chip.toml --release`` was not run on this build.
 
 How it was built
 ----------------
@@ -141,4 +141,5 @@ Project scripts
      - pass
      - 
 
-Against the README before this run every figure changed, and the README now gives this run's figures.
+Against the README before this run every figure changed; the README gave this run's figures until the
+release was built again.
