@@ -627,6 +627,9 @@ They are build products and are not kept in the repository.
    * - Netlist
      - final.v
      - the final Verilog netlist, with pad cells, scan chains and clock tree
+   * - Netlist with supply pins
+     - final_pg.v
+     - the same netlist with the supply pins of every cell, for LVS
    * - SPEF
      - final.spef
      - parasitics of the final layout, extracted once with the kit's nominal rules

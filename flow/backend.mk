@@ -69,7 +69,7 @@ do-gds:
 
 # hand-off views beside the GDS: netlist and SPEF from the finishing stage, LEF, Liberty and SDC here
 HANDOFF_VIEWS := $(FINAL_RESULTS)/demod_chip.lef $(FINAL_RESULTS)/demod_chip_slow.lib $(FINAL_RESULTS)/demod_chip_typical.lib \
-  $(FINAL_RESULTS)/demod_chip_fast.lib
+  $(FINAL_RESULTS)/demod_chip_fast.lib $(FINAL_RESULTS)/final_pg.v
 
 .PHONY: views
 views: finish

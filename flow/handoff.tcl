@@ -40,4 +40,14 @@ read_spef [dict get [list slow $result_dir/final_slow.spef fast $result_dir/fina
 write_timing_model -scene $corner -library_name ${design}_$corner $result_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$design.lef
+  # the final netlist with supply pins, for LVS; fill cells carry no logic and are left out, as in final.v
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_SPACER"} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -include_pwr_gnd -remove_cells $physical_only $result_dir/final_pg.v
 }
