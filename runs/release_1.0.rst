@@ -2,6 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ab9b873, and it is **not signed off**.
+Later commits change records and the hand-off views stage only (the netlist with supply pins).
 ``make signoff SIGNOFF_ARGS=--record`` ended with SIGNOFF OPEN: 27 checks pass, and two stay open under
 their pending rows, routing (the command counts the 60 TopMetal2 bond pads as signal nets above
 TopMetal1, a 'tool:' row) and electrical (6 slew misses and 1 capacitance miss at the slow corner).
@@ -29,6 +30,8 @@ signoff/pending, and ``make signoff SIGNOFF_ARGS=--record`` was run a third time
 stamp, and the sign-off command and the project's scripts ran on the layout built before.
 At ab9b873 every input of every stage equals the one that built it, so ab9b873 is the release.
 The records, the README, the integration notes and runs/signoff.csv were brought to the run afterwards.
+After the sign-off, the views stage alone was built again on the same build at commit cbee52b, which adds
+the netlist with supply pins (final_pg.v) to the views; the sign-off does not read the views.
 
 Flow figures
 ------------
@@ -113,8 +116,12 @@ beside the recorded run, before that run had renewed runs/signoff.csv.
 It ended with ``SIGNOFF FAIL demod_chip (not signed off): 27 passed; failed: routing, electrical,
 record``: the release bars fail the two open items (routing top_layer and electrical), and the record
 check compared setup and hold slack with the third sign-off's recorded -0.719 ns and -0.198 ns.
-A second release run on the same build, after runs/signoff.csv was renewed, is recorded below when it
-has ended.
+A second release run on the same build (``--out build/signoff/release2``), after runs/signoff.csv was
+renewed, ended with ``SIGNOFF FAIL demod_chip (not signed off): 28 passed; failed: routing, electrical;
+not applicable: frozen, rebuilt, levels, faults``.
+It lists the two open items and nothing else: routing top_layer (the 60 TopMetal2 bond pads, a 'tool:'
+row) and electrical (the same 6 slew misses and 1 capacitance miss in every mode); the record check
+passes with 17 of 17 figures.
 
 Project scripts
 ---------------
