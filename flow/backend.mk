@@ -41,10 +41,12 @@ eco-gate: eco
 
 # a second, scripted ECO round for the slew and capacitance misses that the first leaves
 electrical: eco
-	@$(STAGE) electrical --inputs $(call STAMP,eco) flow/eco_electrical.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
+	@$(STAGE) electrical --inputs $(call STAMP,eco) flow/eco_electrical.tcl flow/eco_last_round.tcl flow/eco_common.tcl \
+	  $(BACKEND_COMMON) $(SCENE_INPUTS) \
 	  --outputs $(FLOW_BUILD)/db/electrical.odb $(FLOW_BUILD)/db/electrical_slow.spef \
 	  $(FLOW_BUILD)/db/electrical_fast.spef \
-	  -- bash -c "$(OPENROAD) flow/eco_electrical.tcl && REPORT_STAGE=electrical $(OPENROAD) flow/scene_report.tcl"
+	  -- bash -c "$(OPENROAD) flow/eco_electrical.tcl && ECO_LAST_ROUND=1 $(OPENROAD) flow/eco_last_round.tcl && \
+	  ECO_LAST_ROUND=2 $(OPENROAD) flow/eco_last_round.tcl && REPORT_STAGE=electrical $(OPENROAD) flow/scene_report.tcl"
 
 .PHONY: electrical-gate
 electrical-gate: electrical
