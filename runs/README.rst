@@ -235,13 +235,23 @@ The records below give the cause, the fix and the figures.
      - 0 router violations, 0 antenna; 7 slew and capacitance misses
      - 
      - eco_rounds.rst
-   * - electrical stage with driver buffers as well, left out
+   * - electrical stage with driver buffers as well, first left out
      - second ECO round
      - +0.008
      - 0
      - -0.020 (func, fast)
      - 0
      - 0 router violations, 0 antenna; 2 slew misses
+     - 
+     - eco_rounds.rst
+   * - electrical stage with driver buffers and last rounds on the new extraction, on the release
+       build's ECO database (trial)
+     - second ECO round, sign-off electrical and slack checks
+     - +0.008
+     - 0
+     - +0.093 (func, fast)
+     - 0
+     - 0 router violations, 0 antenna; no slew, capacitance or fanout miss
      - 
      - eco_rounds.rst
    * - release 1.0, make signoff

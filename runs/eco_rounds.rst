@@ -80,9 +80,42 @@ over its slew limit whose driver is within its own, hold and setup repair in eve
 the new cells only, and the route of the changed nets with the trunk feeds routed anew.
 
 A rule for drivers that stay over their limit (a sg13g2_buf_8 beside the driver for all its loads) was
-tried in the same round and left out: the extraction keeps the long wire on the driver's net until the
-route, so the hold repair timed the wrong net, and the route read -0.020 ns of hold at the fast corner
+tried in the same round and first left out: the extraction keeps the long wire on the driver's net until
+the route, so the hold repair timed the wrong net, and the route read -0.020 ns of hold at the fast corner
 into a tap bank address pin.
+
+Driver buffers with last rounds on the new extraction
+-----------------------------------------------------
+
+The electrical stage of release 1.0 left 6 slew misses and 1 capacitance miss at the slow corner, all on
+nets whose driver is itself over its limit (the worst, ``u_core/u_eq/_6127_``, a sg13g2_nand3_1, which has
+no larger size, at 2.598 ns against 2.507 ns, and ``wire4467/A`` on the same net at 2.601 ns).
+The cause of the hold miss that the driver rule brought is the stale extraction, not the rule, so the
+stage now keeps the rule and adds a last round (flow/eco_last_round.tcl) that reads the extraction of
+the stage's own routed result: every mode and corner is timed on it, a load pin over its slew limit whose
+driver is within its own gets a buffer beside it, hold is repaired with a 0.05 ns margin, and the new
+cells are legalized and routed as in the stage.
+The stage runs the last round twice, since a round's own route can leave a new miss; a round with no hold
+and no slew miss leaves the layout and its extraction as they are.
+The procedures that the electrical stage and its last rounds share are in flow/eco_common.tcl.
+
+Trial on the release build's ECO database (runs/release_1.0.rst), at 6 threads, with the stage's scripts
+run by hand in the order that the stage runs them, first with a round that repaired hold only, then with
+the last round as committed on that result:
+
+- electrical stage: design repair (4 buffers), 17 load pin buffers, 4 driver buffers, 24 hold buffers;
+  49 cells and 97 nets changed, one antenna round; after the route, setup +0.008 ns, hold -0.010 ns
+  (func, fast, one endpoint) and one slew miss, ``u_core/u_ds/u_buffer_0.u_macro/A_REN`` at 0.61 ns
+  against the macro's 0.60 ns;
+- hold round: 1 hold buffer; hold +0.093 ns, the slew miss stays;
+- last round with the load pin rule: 1 buffer beside ``A_REN``; no setup, hold, slew, capacitance or
+  fanout miss, no partial parasitics, setup +0.008 ns, hold +0.093 ns.
+
+The sign-off command on that trial's final database (``signoff run --only electrical,slack``) passed
+every slew, capacitance and fanout item in every mode and corner (the one failed item was the pending
+row of the 7 misses, now stale) and slack with ``setup_slack_ns`` 0.008408 and ``hold_slack_ns``
+0.092606.
+The electrical pending row was then removed.
 
 Figures
 -------
@@ -122,10 +155,22 @@ Flow figures, timed as the sign-off times them (extraction per corner, one scene
      - 7
      - 0
      - 0, 0
-   * - electrical stage, with the driver rule as well (left out)
+   * - electrical stage, with the driver rule as well (first left out)
      - +0.008
      - -0.020 (func, fast)
      - 2
+     - 0
+     - 0, 0
+   * - electrical stage with the driver rule, after its route (trial)
+     - +0.008
+     - -0.010 (func, fast)
+     - 1
+     - 0
+     - 0, 0 after one round
+   * - the same, after the hold round and the last round (trial)
+     - +0.008
+     - +0.093 (func, fast)
+     - 0
      - 0
      - 0, 0
 
