@@ -33,6 +33,24 @@ The records, the README, the integration notes and runs/signoff.csv were brought
 After the sign-off, the views stage alone was built again on the same build at commit cbee52b, which adds
 the netlist with supply pins (final_pg.v) to the views; the sign-off does not read the views.
 
+Uninterrupted rebuild
+---------------------
+
+Since the release build was not one run at one commit, ``make signoff SIGNOFF_ARGS=--record`` was run
+again from a clean clone of commit ee785f9 (the release's stage inputs, with the netlist with supply
+pins in the views and records only besides) with an empty build folder, at 8 threads, without a stop
+(23:32 to 02:25).
+Its route.odb, eco.odb and electrical.odb have the MD5 sums of the release build's, the flow's stage
+reports read the same figures, and the sign-off command ended with the same line,
+``SIGNOFF OPEN demod_chip (not signed off): 27 passed; open: routing, electrical; not applicable: frozen,
+rebuilt, levels, faults, record``, with the same figures (``setup_slack_ns`` 0.008706, ``hold_slack_ns``
+0.100098, ``power_mw`` 78.31, ``ir_drop_pct`` 0.359, the same 6 slew and 1 capacitance misses);
+``--record`` left runs/signoff.csv unchanged.
+The project's scripts gave the same verdicts and figures (``ci: 8 passed, 2 failed``, failed steps
+signoff and clocks).
+Stage times: synthesis to global route 1,044 s, detailed route 2,438 s, ECO 3,502 s, electrical stage
+594 s, finishing, GDS and views 211 s; layout 7,792 s in all.
+
 Flow figures
 ------------
 
