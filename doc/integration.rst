@@ -12,7 +12,7 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The final run (runs/release_1.0.rst) is the latest run on a complete layout.
+The final run (runs/release_1.1.rst) is the latest run on a complete layout.
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
 
@@ -26,7 +26,7 @@ Bond pads are 70 um square, at a pitch of about 85.7 um on the north, east and s
 on the west edge.
 The table gives the pads in order along each edge, west to east on the north and south edges and south to
 north on the east and west edges, with the centre of each bond pad from the lower left corner of the die.
-The positions are those of the final layout of the final run (runs/release_1.0.rst), rounded to 1 um, and they
+The positions are those of the final layout of the final run (runs/release_1.1.rst), rounded to 1 um, and they
 are the same as in the first sign-off.
 
 .. csv-table:: Pads
@@ -141,7 +141,7 @@ Supplies
      -
 
 The core pads feed a ring on TopMetal1 and TopMetal2 around the core.
-The functional peak of 78.3 mW in the final run (runs/release_1.0.rst) is about 65 mA at 1.2 V, or
+The functional peak of 78.3 mW in the final run (runs/release_1.1.rst) is about 65 mA at 1.2 V, or
 about 11 mA for each VDD pad if the pads share it evenly.
 The I/O supply current depends on the board load of the 12 outputs, which sign-off takes as 10 pF each.
 
@@ -212,7 +212,7 @@ the margins inside the chip.
      - take each byte at the rising edge of ``sym_clk``, within 15 ns of board skew and setup, with no hold
        after the edge
 
-.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.0.rst)
+.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.1.rst)
    :header-rows: 1
 
    * - Mode
@@ -233,22 +233,22 @@ the margins inside the chip.
      - 2.297 (``spi_miso``)
    * - shift and capture
      - slow
-     - 4.743 (``spi_miso``)
-     - 8.034 (``sym_data[4]``)
+     - 4.744 (``spi_miso``)
+     - 8.036 (``sym_data[4]``)
    * - shift and capture
      - typical
      - 8.579 (``spi_miso``)
-     - 4.757 (``sym_data[4]``)
+     - 4.758 (``sym_data[4]``)
    * - shift and capture
      - fast
      - 10.543 (``spi_miso``)
-     - 3.164 (``sym_data[4]``)
+     - 3.165 (``sym_data[4]``)
 
 The slacks are those of the sign-off's slack check, whose output delays are the budgets above.
 The registers at the ports of each clock must also lie within the command's skew bound of each other
 (check clocks, port skew), and they did in every mode and corner of that run.
 
-.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.0.rst)
+.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.1.rst)
    :header-rows: 1
 
    * - Clock
@@ -426,16 +426,16 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - Run
    * - Flops on the chains
      - 7,112, 8 chains of 889 flops each, equal in length against 5%
-     - final run (runs/release_1.0.rst), scan shift simulation
+     - final run (runs/release_1.1.rst), scan shift simulation
    * - Lockup latches
      - 3
-     - final run (runs/release_1.0.rst), scan shift simulation
+     - final run (runs/release_1.1.rst), scan shift simulation
    * - Shift clock
      - 25 MHz, 35.56 us for one chain load of 889 cycles
      -
    * - Shift through every chain on the final netlist
      - passes, 1,842 shift cycles
-     - final run (runs/release_1.0.rst), scan shift simulation
+     - final run (runs/release_1.1.rst), scan shift simulation
 
 The test sequence is:
 
@@ -478,10 +478,10 @@ The BIST overwrites every macro, so the tap coefficients must be loaded again af
      - Run
    * - Every bench run on the synthesized and the final netlist, BIST included
      - 24 of 24 pass
-     - final run (runs/release_1.0.rst), ``signoff`` gatesim
+     - final run (runs/release_1.1.rst), ``signoff`` gatesim
    * - BIST on the final netlist in the bist mode (scripts/bist_sim.py, ``make bist-sim``)
      - every macro passes, 9 of 9, BIST_DONE 0x1FF and BIST_FAIL 0, 23,075 cycles from the first macro access to the last
-     - final run (runs/release_1.0.rst), BIST simulation
+     - final run (runs/release_1.1.rst), BIST simulation
 
 Power
 -----
@@ -506,19 +506,19 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
      - typical
      - 78.3
      - 4.8
-     - final run (runs/release_1.0.rst), ``signoff`` power
+     - final run (runs/release_1.1.rst), ``signoff`` power
    * - Shift
      - typical
      - 50.2
      - 9.3
-     - final run (runs/release_1.0.rst), scripts/check_ir_shift.tcl
+     - final run (runs/release_1.1.rst), scripts/check_ir_shift.tcl
    * - Both
      - slow, fast
      - not measured
      -
      -
 
-In the final run (runs/release_1.0.rst) the functional 78.3 mW was 35.5 mW in the clock network,
+In the final run (runs/release_1.1.rst) the functional 78.3 mW was 35.5 mW in the clock network,
 20.9 mW in sequential cells, 6.8 mW in combinational cells, 10.3 mW in the SRAMs and
 4.8 mW in the pads, with 17 uW of leakage.
 The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
@@ -546,14 +546,14 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - 78.3
      - 4.17 mV, 0.347%
      - 4.31 mV, 0.359%
-     - final run (runs/release_1.0.rst), ``signoff`` ir
+     - final run (runs/release_1.1.rst), ``signoff`` ir
    * - Shift
      - 50.2
      - 1.89 mV, 0.158%
      - 2.08 mV, 0.174%
-     - final run (runs/release_1.0.rst), scripts/check_ir_shift.tcl
+     - final run (runs/release_1.1.rst), scripts/check_ir_shift.tcl
 
-.. list-table:: Worst points, final run (runs/release_1.0.rst)
+.. list-table:: Worst points, final run (runs/release_1.1.rst)
    :header-rows: 1
 
    * - Workload
@@ -592,7 +592,7 @@ scripts/ir_picture.py draws the same map from those files::
      --rail VDD 1.2 build/signoff/demod_chip/ir/VDD.voltage.csv \
      --rail VSS 0 build/signoff/demod_chip/ir/VSS.voltage.csv
 
-The maps of the final run (runs/release_1.0.rst) are kept as records under runs/pictures/.
+The maps of the final run (runs/release_1.1.rst) are kept as records under runs/pictures/.
 ir_functional.png was drawn by scripts/ir_picture.py with the command above from the voltage files of
 that run's ir check, and ir_shift.png is the drop map that scripts/check_ir_shift.tcl wrote in that run,
 copied unchanged.
@@ -601,12 +601,12 @@ supply pin lies.
 
 .. figure:: ../runs/pictures/ir_functional.png
 
-   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.0.rst)
+   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.1.rst)
 
 
 .. figure:: ../runs/pictures/ir_shift.png
 
-   Static drop of shift, VDD and VSS, final run (runs/release_1.0.rst)
+   Static drop of shift, VDD and VSS, final run (runs/release_1.1.rst)
 
 Hand-off views
 --------------
@@ -661,12 +661,13 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.0.rst) ended with SIGNOFF OPEN, and its last line reads::
+The final run (runs/release_1.1.rst) ended with SIGNOFF OPEN, and its last line reads::
 
-   SIGNOFF OPEN demod_chip (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup and hold in every mode and corner, DRC, LVS, the routing rules, antennas, parasitics, clock pin
-slew, port register skew, power and the functional IR drop pass in that run.
+Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, the routing rules,
+antennas, parasitics, clock pin slew, port register skew, power and the functional IR drop pass in that
+run.
 The table gives every item that stayed open in it, as that run measured it, and the project's own clock
 check; each is under a row of signoff/pending.
 
@@ -679,19 +680,14 @@ check; each is under a row of signoff/pending.
    * - routing: top_layer
      - no signal net above TopMetal1
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
-   * - electrical: slew, every mode, slow corner
-     - Liberty's limit of each pin (2.507 ns on these cells)
-     - 6 pins over; worst u_core/u_eq/wire4467/A 2.601 ns, u_core/u_eq/_6127_/Y 2.598 ns
-   * - electrical: capacitance, every mode, slow corner
-     - at most 300 fF
-     - 1 pins over; worst u_core/u_eq/_5520_/Y 328.6 fF
    * - Clock insertion and skew (scripts/check_clocks.tcl)
      - 3.5 ns and 0.6 ns
-     - at the slow corner, insertion up to 3.966 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns on 6 pins; skew 0.958 ns (func) and 1.065 ns (shift); within both at the fast corner
+     - at the slow corner, insertion up to 3.968 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns on 6 pins; skew 0.958 ns (func) and 1.063 ns (shift); within both at the fast corner
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that
-the first leaves, before the sign-off (runs/eco_rounds.rst).
+the first leaves, with its last rounds on the extraction of its own routed result, before the sign-off
+(runs/eco_rounds.rst).
 The shift workload's IR drop is measured by the project's own script in place of the sign-off, for the
 reason given above.
 Power and IR drop are measured at the typical corner only, and the change of ``scan_en`` between shift

@@ -263,3 +263,21 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean
      - 1,027,284 (cell_area_um2 of the command)
      - release_1.0.rst
+   * - release 1.0, uninterrupted make signoff at ee785f9
+     - GDS, ECO and electrical stage applied, sign-off command
+     - +0.009
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean
+     - 1,027,284 (cell_area_um2 of the command)
+     - release_1.0.rst
+   * - release 1.1, make signoff without a stop
+     - GDS, ECO, electrical stage and its last rounds applied, sign-off command
+     - +0.008
+     - 0
+     - +0.093 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss
+     - 1,027,415 (cell_area_um2 of the command)
+     - release_1.1.rst

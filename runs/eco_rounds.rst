@@ -1,5 +1,5 @@
 ECO rounds: open clock feeds, undersized repair buffers, clock pin slew and the last slew misses
-============================================================================================
+================================================================================================
 
 The third sign-off (runs/signoff_third.rst, commit 532ead3) failed routing, DRC, LVS and parasitics on
 five clock nets that its ECO stage left open, and kept setup, hold, clock pin slew and electrical misses.
@@ -116,6 +116,10 @@ every slew, capacitance and fanout item in every mode and corner (the one failed
 row of the 7 misses, now stale) and slack with ``setup_slack_ns`` 0.008408 and ``hold_slack_ns``
 0.092606.
 The electrical pending row was then removed.
+
+In the release 1.1 build (runs/release_1.1.rst), which ran the stage as committed, the first last round
+met the same hold miss and slew miss together (1 load pin buffer, 1 hold buffer), and the second found no
+miss and kept the layout; the flow and the sign-off command then read no slew, capacitance or fanout miss.
 
 Figures
 -------

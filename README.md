@@ -9,19 +9,18 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.0 is commit ab9b873 (runs/release_1.0.rst), and it is **not signed off**.
-`make signoff` from a clean checkout ran every stage, the ECO and its second, electrical round included,
-and the sign-off command ended with SIGNOFF OPEN: 27 checks pass, and routing and electrical stay open
-under their pending rows.
-Setup, hold, DRC, LVS, antennas, clock pin slew, power and IR drop pass; 6 slew misses and 1 capacitance
-miss remain, and the project's clock insertion and skew check fails.
+Release 1.1 is commit a11a5b3 (runs/release_1.1.rst), and it is **not signed off**.
+`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage, the
+ECO and its second, electrical round included, and the sign-off command ended with SIGNOFF OPEN: 28
+checks pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
+Setup, hold, slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power and IR drop pass; the
+project's clock insertion and skew check fails.
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 ## Targets and results
 
-Each figure names its run; "release run" is runs/release_1.0.rst (built from an empty build folder at
-commit 12e91e1, with the stages from the electrical round on built at 27b4ff5 and the sign-off at
-ab9b873, whose stage inputs are those of the build).
+Each figure names its run; "release run" is runs/release_1.1.rst (`make signoff` without a stop from an
+empty build folder at commit a11a5b3, 6 threads).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,12 +30,12 @@ ab9b873, whose stage inputs are those of the build).
 | Mutants caught, all and control draws | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | release run, runs/mutants.rst |
 | Cells | about 32,000 | 45,025 logic cells (core cells with flops, no buffers, ties, pads or SRAMs); the command counts 48,425 `synth_cells` (with buffers, ties and signal pads) | `make synth`, release run |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | release run |
-| Setup, every mode, extracted | no negative slack | +0.009 ns (func, slow) | release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.100 ns | release run |
+| Setup, every mode, extracted | no negative slack | +0.008 ns (func, slow) | release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.093 ns | release run |
 | Global route against routed timing | within about 0.2 ns | -0.115 against -0.518 ns before the ECO | release run, runs/estimate_correlation.rst |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | insertion up to 3.966 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns; skew 0.958 ns (func) and 1.065 ns (shift) at the slow corner; within both at the fast corner | release run (check_clocks), runs/clock_trials.rst |
-| Clock pin slew, typical corner | 150 ps | at most 140.1 ps | release run |
-| Slew, capacitance, fanout | no miss | 6 slew, 1 capacitance, 0 fanout misses | release run |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | insertion up to 3.968 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns; skew 0.958 ns (func) and 1.063 ns (shift) at the slow corner; within both at the fast corner | release run (check_clocks), runs/clock_trials.rst |
+| Clock pin slew, typical corner | 150 ps | at most 140.5 ps | release run |
+| Slew, capacitance, fanout | no miss | none | release run |
 | Antenna | no violation | none | release run |
 | DRC | clean | clean | release run |
 | LVS | clean | 25 of 25 items | release run |
@@ -56,22 +55,19 @@ flow from synthesis to GDS with an ECO stage that repairs in every mode and corn
 as the sign-off makes it and a second, electrical ECO round, the hand-off views (`make views`: netlist,
 SPEF, LEF, Liberty at the slow, typical and fast corners, SDC per mode, chain description) and the
 integration notes (doc/integration.rst).
-Setup and hold in every mode and corner, DRC, LVS, antennas, the routing rules, clock pin slew, power
-and IR drop pass the sign-off in the release run.
+Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, antennas, the routing
+rules, clock pin slew, power and IR drop pass the sign-off in the release run.
 
 Open, each in signoff/pending with its figure:
 
-- Six pins exceed their slew limit and one output its capacitance limit at the slow corner, the worst a
-  long wire from a sg13g2_nand3_1, which has no larger size, at 2.60 ns against 2.51 ns, after three
-  attempts (runs/eco_rounds.rst).
 - Clock insertion and skew exceed 3.5 ns and 0.6 ns at the slow corner; the group trees are over their
   budget after three attempts (runs/clock_trials.rst).
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
   scripts/check_ir_shift.tcl stands in.
 
-`signoff run signoff/demod_chip.toml --release` on the release build fails on the open items above, as
-the release bars fail every open item (runs/release_1.0.rst).
+`signoff run signoff/demod_chip.toml --release` on the release build fails on the routing row above, as
+the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
