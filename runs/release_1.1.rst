@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 is commit a11a5b3, and it is **not signed off**.
-Later commits change records only.
+Later commits change records only, and the wording of the check_clocks pending row (its figures, to this run).
 ``make signoff FLOW_THREADS=6 SIGNOFF_ARGS=--record``, run without a stop from a clean clone of a11a5b3
 with an empty build folder, ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its
 'tool:' pending row (the command counts the 60 TopMetal2 bond pads as signal nets above TopMetal1).
