@@ -1,12 +1,21 @@
-# Procedures shared by the scripted ECO rounds after the ECO stage (the electrical stage and its hold
-# round): the clock network kept as built, the trunk feeds routed anew, legalizing of new and resized
-# cells only, and the route of the changed nets.
+# cells, layers and adjustments of the global routing stage
+proc routing_settings {} {
+  set_dont_use $::orfs(DONT_USE_CELLS)
+  set layers $::min_routing_layer-$::max_routing_layer
+  set_routing_layers -signal $layers -clock $layers
+  foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # the clock network stays as built and routed: its nets and drivers, and every net with a non-default
-# rule or of the clock type, are set do-not-touch
+# rule or of the clock type, are set do-not-touch; returns the count of clock network nets
+# A first ECO resized cells on the trunk and strip nets, whose wires it then removed, and the route that
+# followed left five of them open, with TopMetal1 and Metal5 shapes under the minimum width and area.
 proc keep_clock_network {} {
   set block [ord::get_db_block]
   set ::clock_root_nets [clock_roots]
+  set count 0
   foreach {name root} $::clock_root_nets {
     lassign [clock_network $root] nets sinks
     foreach net $nets {
@@ -16,6 +25,7 @@ proc keep_clock_network {} {
           [$iterm getInst] setDoNotTouch 1
         }
       }
+      incr count
     }
   }
   foreach net [$block getNets] {
@@ -23,8 +33,10 @@ proc keep_clock_network {} {
       $net setDoNotTouch 1
     }
   }
+  return $count
 }
 
+# the antenna repair connects diodes to clock nets too, which a do-not-touch net refuses (ODB-0373)
 proc release_do_not_touch {} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
@@ -39,8 +51,11 @@ proc release_do_not_touch {} {
   }
 }
 
-# the trunk and strip feeds (the nets with a non-default rule) are routed anew from their trunk guides
-# before each route, since read back into an ECO route they were left open (third sign-off)
+# The trunk and strip feeds carry a non-default rule. Read back from the database into an ECO route, such
+# a net was rerouted in part and left open, with Metal5 and TopMetal1 pieces under the minimum area and
+# width, where the routing stage, which routes them from their guides alone, left them whole. Before each
+# route of an ECO round their wires are therefore removed, and they are routed anew from the trunk guides
+# of the global routing stage, which are put back wherever a repair has replaced them.
 proc save_ndr_guides {} {
   set ::ndr_guides {}
   foreach net [[ord::get_db_block] getNets] {
@@ -69,6 +84,7 @@ proc route_ndr_nets_anew {} {
       odb::dbWire_destroy $wire
     }
     $net setDoNotTouch $kept
+    # a net that gained a diode keeps the guides that reach it
     if {[llength [$net getITerms]] == $terms} {
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
@@ -90,6 +106,21 @@ proc record_masters {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
+}
+
+# The design repair has no parasitics for the nets that it creates (EST-0027), so it sizes a new buffer
+# against pin loads alone: a first ECO split long wires with sg13g2_buf_1 cells that then drove up to
+# 167 fF of routed wire at 1.06 ns of slew, and a path from the correlator into the pilot arithmetic went
+# from +0.009 ns to -0.719 ns. Its new buffers therefore get at least the drive of sg13g2_buf_4.
+proc widen_repair_buffers {masters} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr count
+    }
+  }
+  return $count
 }
 
 # slew misses at the slow corner, as pin, limit and slew
@@ -139,6 +170,8 @@ proc pin_centre {iterm} {
 # new and resized cells against the recorded masters; the others are locked while legalizing, so that
 # only these move; then the nets of these cells lose their wires and are routed again, the trunk feeds
 # anew, with at most two rounds of antenna repair
+# Rerouted long nets can break the antenna rule again. Each antenna round is bounded by count and by
+# router iterations, so that the stage ends in time.
 proc legalize_and_route {masters report_prefix} {
   set block [ord::get_db_block]
   set touched_cells {}

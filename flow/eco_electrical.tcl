@@ -10,12 +10,7 @@ source flow/eco_common.tcl
 # mends.
 open_scenes eco eco
 
-set block [ord::get_db_block]
-set_dont_use $orfs(DONT_USE_CELLS)
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_settings
 report_scenes $report_dir/electrical_scenes_before.txt eco
 
 # ECO_REPAIR=off passes the database on unchanged, for debugging only
@@ -35,11 +30,7 @@ save_ndr_guides
 
 # design repair on the extracted wires; its new buffers get at least sg13g2_buf_4 (as in the first round)
 repair_design
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-    replace_cell [$inst getName] sg13g2_buf_4
-  }
-}
+widen_repair_buffers $masters
 
 # a load pin over its limit whose driver is within its own gets a buffer beside it
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -80,7 +71,8 @@ puts "electrical: $driver_buffers drivers over their slew or capacitance limit g
 
 # timing in every mode after the edits, as in the first round
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Setup is repaired to 0.1 ns, since later extractions read tens of ps apart and release 1.1 met only +0.008 ns.
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
 report_scenes $report_dir/electrical_scenes_repaired.txt electrical-estimate
 

@@ -17,12 +17,7 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "off"} {
 }
 open_scenes electrical electrical
 
-set block [ord::get_db_block]
-set_dont_use $orfs(DONT_USE_CELLS)
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_settings
 report_scenes $report_dir/electrical_last${round_number}_before.txt electrical
 
 set worst_hold 1e9
