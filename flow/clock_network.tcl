@@ -115,38 +115,68 @@ proc report_slack {file_name stage} {
   close $report
 }
 
-# clock insertion by part at the slow corner, against the specification's budget: pad, clock wrapper
-# (pad output to the group mux), trunk (group mux to the trunk end at the core centre) and group tree
-proc pin_late_arrival {pin_name {transitions {rise fall}}} {
-  set pin [sta::find_pin $pin_name]
-  set late ""
-  foreach transition $transitions {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
-    if {$path ne "NULL"} {
-      set arrival [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
-      if {$late eq "" || $arrival > $late} {
-        set late $arrival
-      }
+# active transition of a register or macro clock pin
+proc sink_transition {pin} {
+  set key [get_property [sta::Pin_instance $pin] ref_name]/[sta::Pin_port_name $pin]
+  if {[dict exists $::sink_transitions $key]} {
+    return [dict get $::sink_transitions $key]
+  }
+  set found rise
+  foreach role {setup {Reg Clk to Q} {Latch En to Q}} {
+    set edges [get_timing_edges -from $pin]
+    set index [lsearch -exact [lmap edge $edges {$edge role}] $role]
+    if {$index >= 0} {
+      set found [[lindex [[lindex $edges $index] timing_arcs] 0] from_edge_name]
+      break
     }
   }
+  dict set ::sink_transitions $key $found
+  return $found
+}
+
+# late arrival at the last pin of a path prefix, on a path through exactly those pins from the same pad edge
+proc arrival_along {prefix edge} {
+  set key [list $prefix $edge]
+  if {[dict exists $::part_arrivals $key]} {
+    return [dict get $::part_arrivals $key]
+  }
+  set late ""
+  foreach transition {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[lindex $prefix end] vertices] 0] $transition max]
+    if {$path ne "NULL" && [[$path start_path] edge] eq $edge && [lreverse [$path pins]] eq $prefix
+        && ($late eq "" || [$path arrival] * 1e9 > $late)} {
+      set late [expr {[$path arrival] * 1e9}]
+    }
+  }
+  if {$late eq ""} {
+    error "clock parts: no latest path to [get_full_name [lindex $prefix end]] along the path of a sink"
+  }
+  dict set ::part_arrivals $key $late
   return $late
 }
 
-proc report_clock_parts {file_name} {
+# clock insertion by part, against the specification's budget: pad, clock wrapper (pad output to the
+# first clock mux), trunk (group mux to the trunk end at the core centre) and tree
+# Every part is read on the latest path to each sink, so that a branch is paired with the pad edge that
+# reaches it. With several modes loaded that path is the latest over all of them, so the stage report
+# loads one mode at a time. Arrivals count from the pad input, which is the board driver's output.
+proc report_clock_parts {file_name {heading ""}} {
   sta::find_timing_cmd 1
-  set report [open $file_name w]
-  puts $report [format "%-6s %6s %5s %8s %8s %8s %8s %8s %8s" group sinks edge pad wrapper trunk tree_min tree_max total]
-  # groups 1 and 3 take the falling pad edge through the wrapper's inverter in the test modes
-  set pad_rise [pin_late_arrival u_pad_clk/p2c rise]
-  set pad_fall [pin_late_arrival u_pad_clk/p2c fall]
-  foreach {name root} [lrange $::clock_root_nets 0 7] {
-    set edge [expr {$name in {G1 G3} ? "fall" : "rise"}]
-    set pad [expr {$edge eq "fall" ? $pad_fall : $pad_rise}]
-    set mux [pin_late_arrival [[[$root getFirstOutput] getInst] getName]/X rise]
+  set ::sink_transitions {}
+  set ::part_arrivals {}
+  set block [ord::get_db_block]
+
+  # clock mux outputs, and the trunk ends, which insert_buffer names with a number added
+  set root_pins {}
+  foreach {name root} $::clock_root_nets {
+    set driver [$root getFirstOutput]
+    dict set root_pins [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $name
+  }
+  set trunk_pins {}
+  foreach name {G0 G1 G2 G3} {
     set group [string tolower $name]
-    # insert_buffer adds a number to the name it is given
     set trunk_end NULL
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
       if {[regexp "(^|/)clock_trunk_end_$group\\d*\$" [$inst getName]]} {
         set trunk_end $inst
         break
@@ -155,14 +185,85 @@ proc report_clock_parts {file_name} {
     if {$trunk_end eq "NULL"} {
       error "clock parts: clock_trunk_end_$group not found"
     }
-    set tap [pin_late_arrival [$trunk_end getName]/X rise]
-    set tap_net [[$trunk_end findITerm X] getNet]
-    lassign [clock_network $tap_net] nets sinks
-    set arrivals [lsort -real [sink_arrivals $sinks max]]
-    puts $report [format "%-6s %6d %5s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $name [llength $sinks] $edge $pad \
-      [expr {$mux - $pad}] [expr {$tap - $mux}] [expr {[lindex $arrivals 0] - $tap}] \
-      [expr {[lindex $arrivals end] - $tap}] [lindex $arrivals end]]
+    dict set trunk_pins [sta::find_pin [$trunk_end getName]/X] $name
   }
-  puts $report "late arrivals in ns at the slow corner over every mode loaded; budget: pad 0.3, wrapper 0.5, trunk 0.7, tree 1.5"
+
+  # every sink on its latest path: pad input, pad output, first clock mux, trunk end
+  set rows {}
+  set trees {}
+  set edge_sets {}
+  set unclocked 0
+  foreach {name root} $::clock_root_nets {
+    lassign [clock_network $root] nets sinks
+    foreach iterm $sinks {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] [sink_transition $pin] max]
+      if {$path eq "NULL"} {
+        incr unclocked
+        continue
+      }
+      set start_edge [[$path start_path] edge]
+      set pins [lreverse [$path pins]]
+      set port [get_full_name [lindex $pins 0]]
+      set edge [dict get {^ rise v fall} $start_edge]
+      set input [arrival_along [lrange $pins 0 1] $start_edge]
+      set pad [expr {[arrival_along [lrange $pins 0 2] $start_edge] - $input}]
+      set mux ""
+      set trunk ""
+      for {set index 3} {$index < [llength $pins]} {incr index} {
+        set step [lindex $pins $index]
+        if {$mux eq "" && [dict exists $root_pins $step]} {
+          set mux [expr {[arrival_along [lrange $pins 0 $index] $start_edge] - $input}]
+        } elseif {$mux ne "" && [dict exists $trunk_pins $step]} {
+          set trunk [expr {[arrival_along [lrange $pins 0 $index] $start_edge] - $input}]
+        }
+      }
+      if {$mux eq ""} {
+        error "clock parts: the path to [get_full_name $pin] passes no clock mux"
+      }
+      set total [expr {[$path arrival] * 1e9 - $input}]
+      set tree [expr {$total - ($trunk eq "" ? $mux : $trunk)}]
+      set key [list $name $port $edge]
+      if {![dict exists $rows $key] || $total > [dict get $rows $key total_max]} {
+        dict set rows $key pad $pad
+        dict set rows $key wrapper [expr {$mux - $pad}]
+        dict set rows $key trunk [expr {$trunk eq "" ? "" : $trunk - $mux}]
+        dict set rows $key total_max $total
+      }
+      dict lappend trees $key $tree
+      dict lappend edge_sets [list $port $edge] $total
+    }
+  }
+
+  set report [open $file_name w]
+  if {$heading ne ""} {
+    puts $report $heading
+  }
+  puts $report [format "%-8s %-9s %-5s %6s %8s %8s %8s %8s %8s %9s" group pad edge sinks pad wrapper trunk \
+    tree_min tree_max total_max]
+  dict for {key row} $rows {
+    lassign $key name port edge
+    set sorted [lsort -real [dict get $trees $key]]
+    set trunk -
+    if {[dict get $row trunk] ne ""} {
+      set trunk [format %.3f [dict get $row trunk]]
+    }
+    puts $report [format "%-8s %-9s %-5s %6d %8.3f %8.3f %8s %8.3f %8.3f %9.3f" $name $port $edge [llength $sorted] \
+      [dict get $row pad] [dict get $row wrapper] $trunk [lindex $sorted 0] [lindex $sorted end] [dict get $row total_max]]
+  }
+  puts $report ""
+  puts $report [format "%-9s %-5s %6s %9s %9s %8s" pad edge sinks total_min total_max skew]
+  dict for {key totals} $edge_sets {
+    lassign $key port edge
+    set totals [lsort -real $totals]
+    puts $report [format "%-9s %-5s %6d %9.3f %9.3f %8.3f" $port $edge [llength $totals] [lindex $totals 0] \
+      [lindex $totals end] [expr {[lindex $totals end] - [lindex $totals 0]}]]
+  }
+  if {$unclocked > 0} {
+    puts $report "$unclocked sinks take no clock"
+  }
+  puts $report "late arrivals in ns from the pad input (the board driver's output) over the scenes loaded"
+  puts $report "the wrapper part ends at the first clock mux on the path, a trunk part appears where the path passes a trunk end"
+  puts $report "budget: pad 0.3, wrapper 0.5, trunk 0.7, tree 1.5, total 3.5; skew 0.6 within each pad edge"
   close $report
 }

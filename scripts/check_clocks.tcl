@@ -26,7 +26,10 @@ if {[file exists $build_dir/db/final.odb]} {
 }
 set db [setting CHECK_DB $default_db]
 
-# parasitics: a SPEF named after the database if the flow wrote one, else estimated from placement
+# parasitics: a SPEF named after the database if the flow wrote one, else estimated from the global
+# route or from placement with the flow's fitted wire values
+set parasitics_source [setting CHECK_PARASITICS ""]
+
 proc spef_for {corner} {
   set given [setting CHECK_SPEF_[string toupper $corner] [setting CHECK_SPEF ""]]
   if {$given ne ""} {
@@ -77,9 +80,35 @@ proc active_transition {pin} {
   return $found
 }
 
+# the clock tree stage leaves guides on the trunk nets alone, which carry a non-default rule
+proc global_route_guides {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" && [llength [$net getGuides]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# late rise and fall arrivals at a pin, by clock and pad edge
+proc late_arrivals {pin_name} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin_name
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+      lappend arrivals $clock [edge_name $edge] $rise_late $fall_late
+    }
+  }
+  return $arrivals
+}
+
 proc measure {mode corner} {
   set ::records [open $::work_dir/${mode}_$corner.txt w]
-  uplevel #0 [list source $::views]
+  set ::env(FLOW_BUILD) $::build_dir
+  set ::env(FLOW_VIEWS) $::views
+  uplevel #0 {source flow/load.tcl}
 
   read_db $::db
   foreach lib $::orfs([string toupper $corner]_LIB_FILES) {
@@ -109,17 +138,42 @@ proc measure {mode corner} {
   set_propagated_clock [all_clocks]
 
   set spef [spef_for $corner]
-  if {$spef ne ""} {
+  set kind $::parasitics_source
+  if {$kind eq ""} {
+    set kind [expr {$spef ne "" ? "spef" : [global_route_guides] ? "global_route" : "placement"}]
+  }
+  if {$kind eq "spef"} {
+    if {$spef eq ""} {
+      error "no SPEF for $::db at the $corner corner"
+    }
     read_spef $spef
     record parasitics $spef
-  } else {
+  } elseif {$kind in {global_route placement}} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    # the one scene of this session takes the corner's capacitance scale of the flow
+    info default corner_rc scenes scales
+    corner_rc [list [sta::cmd_scene] [dict get $scales $corner]]
     set clock_layer [setting CHECK_CLOCK_WIRE_LAYER ""]
     if {$clock_layer ne ""} {
       set_wire_rc -clock -layer $clock_layer
     }
-    estimate_parasitics -placement
-    record parasitics [expr {$clock_layer eq "" ? "estimated from placement" : "estimated from placement, clock wires on $clock_layer"}]
+    if {$kind eq "global_route"} {
+      if {![global_route_guides]} {
+        error "$::db holds no global route guides"
+      }
+      estimate_parasitics -global_routing
+      set text "estimated from the global route guides"
+    } else {
+      estimate_parasitics -placement
+      set text "estimated from placement"
+    }
+    append text ", fitted wire values"
+    if {$clock_layer ne ""} {
+      append text ", clock wires on $clock_layer"
+    }
+    record parasitics $text
+  } else {
+    error "CHECK_PARASITICS is $kind, not spef, global_route or placement"
   }
 
   set pad_clocks {}
@@ -132,6 +186,42 @@ proc measure {mode corner} {
         lassign [$clock waveform] rise_time fall_time
         dict set pad_clocks [get_name $clock] [list \
           rise [sta::time_sta_ui $rise_time] fall [sta::time_sta_ui $fall_time] port [get_full_name $source]]
+      }
+    }
+  }
+
+  # insertion counts from the pad input, which is the board driver's output
+  # The timer puts the delay of the driving cell on the wire from the port to the pad, so the
+  # port itself arrives at the clock edge (with any source latency) and the pad input after the driver.
+  set block [ord::get_db_block]
+  dict for {name clock} $pad_clocks {
+    set port [dict get $clock port]
+    # the bond pad on the same net has no timing view
+    set loads {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [sta::Pin_liberty_port [sta::find_pin $load]] ne "NULL"} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "port $port drives [llength $loads] timed pins, where it must drive its pad alone"
+    }
+    set pad_input [lindex $loads 0]
+    dict set pad_clocks $name input $pad_input
+    foreach {clock edge rise_late fall_late} [late_arrivals $pad_input] {
+      set present [lsearch -all -inline -not -exact [list $rise_late $fall_late] ---]
+      if {$clock ne $name || [llength $present] == 0} {
+        continue
+      }
+      if {[llength $present] > 1} {
+        error "$pad_input takes both transitions from the $edge edge of $name"
+      }
+      dict set pad_clocks $name at_$edge [lindex $present 0]
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $pad_clocks $name at_$edge]} {
+        error "no arrival of the $edge edge of $name at $pad_input"
       }
     }
   }
@@ -156,7 +246,7 @@ proc measure {mode corner} {
     }
   }
 
-  # late arrival of the active edge at each pin, less the time of the pad edge that launched it
+  # late arrival of the active edge at each pin, less the late arrival of that pad edge at the pad input
   set ::transitions {}
   set groups {}
   set unclocked {}
@@ -164,14 +254,8 @@ proc measure {mode corner} {
   foreach pin $pins {
     set name [get_full_name $pin]
     set transition [active_transition $pin]
-    sta::redirect_string_begin
-    report_arrival -digits 4 $name
-    set text [sta::redirect_string_end]
     set edges {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} {
-        continue
-      }
+    foreach {clock edge rise_late fall_late} [late_arrivals $name] {
       if {![dict exists $pad_clocks $clock]} {
         continue
       }
@@ -179,8 +263,7 @@ proc measure {mode corner} {
       if {$late eq "---"} {
         continue
       }
-      set edge [edge_name $edge]
-      set insertion [expr {$late - [dict get $pad_clocks $clock $edge]}]
+      set insertion [expr {$late - [dict get $pad_clocks $clock at_$edge]}]
       dict lappend groups [list $clock $edge] [list $insertion $name]
       lappend edges $clock
     }
@@ -208,9 +291,10 @@ proc measure {mode corner} {
       }
       lappend over [format "%s %.3f" [lindex $member 1] [lindex $member 0]]
     }
+    set driver [expr {[dict get $pad_clocks $clock at_$edge] - [dict get $pad_clocks $clock $edge]}]
     record group $clock [dict get $pad_clocks $clock port] $edge [llength $members] \
       [format %.3f $low] [format %.3f $high] [format %.3f [expr {$high - $low}]] $low_pin $high_pin \
-      [llength $over] [lrange $over 0 $::listed]
+      [llength $over] [lrange $over 0 $::listed] [format %.3f $driver] [format %.3f [expr {$high + $driver}]]
   }
 
   # slew over the clock network: buffers, gates, muxes, pads and clock pins
@@ -307,8 +391,8 @@ while {[llength $sessions] > 0} {
 set lines {}
 set slew_lines {}
 set details {}
-lappend lines [format "%-8s %-5s %-9s %-9s %-5s %6s %8s %8s %7s  %s" \
-  mode corner clock pad edge pins "min ns" "max ns" "skew ns" verdict]
+lappend lines [format "%-8s %-5s %-9s %-9s %-5s %6s %8s %8s %7s %9s %9s  %s" \
+  mode corner clock pad edge pins "min ns" "max ns" "skew ns" "driver ns" "edge ns" verdict]
 lappend slew_lines [format "%-8s %-5s %6s %10s  %-28s %s" mode corner pins "worst ns" "clock-path limit" verdict]
 foreach corner $corners {
   foreach mode $modes {
@@ -343,7 +427,7 @@ foreach corner $corners {
             }
           }
           group {
-            lassign $entry - clock port edge count low high skew low_pin high_pin over_count over
+            lassign $entry - clock port edge count low high skew low_pin high_pin over_count over driver from_edge
             incr groups
             set verdict PASS
             if {$over_count > 0} {
@@ -356,8 +440,8 @@ foreach corner $corners {
               fail "$mode $corner $clock $edge: skew $skew ns over $skew_limit ns"
               lappend details "$mode $corner $clock $edge, skew $skew ns:" "earliest $low_pin $low" "latest $high_pin $high"
             }
-            lappend lines [format "%-8s %-5s %-9s %-9s %-5s %6d %8.3f %8.3f %7.3f  %s" \
-              $mode $corner $clock $port $edge $count $low $high $skew $verdict]
+            lappend lines [format "%-8s %-5s %-9s %-9s %-5s %6d %8.3f %8.3f %7.3f %9.3f %9.3f  %s" \
+              $mode $corner $clock $port $edge $count $low $high $skew $driver $from_edge $verdict]
           }
           slew {
             lassign $entry - count worst worst_pin limits over_count over
@@ -397,6 +481,8 @@ foreach corner $corners {
 
 set report [open [setting CHECK_REPORT $work_dir/report.txt] w]
 set header [list "clock insertion from the pad and skew by pad edge, late arrivals with the mode's derates" \
+  "insertion counts from the late arrival of the pad edge at the pad input, which is the board driver's output" \
+  "driver is that arrival less the clock edge (board driver and source latency), edge is the largest insertion from the clock edge" \
   "database $db" \
   "limits: insertion $insertion_limit ns, skew $skew_limit ns within each clock and pad edge"]
 foreach corner $corners {

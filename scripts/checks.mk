@@ -3,13 +3,19 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_JOBS ?= 4
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift checks-selftest
+.PHONY: checks check-clocks check-clocks-gr check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift checks-selftest
 
 checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift
 
 check-clocks:
 	CHECK_JOBS=$(CHECKS_JOBS) $(CHECKS_OPENROAD) scripts/check_clocks.tcl
+
+# the same targets on the global route, estimated from its guides with the flow's fitted wire values
+CHECK_CLOCKS_GR_WORK ?= build/checks/clocks_global_route
+check-clocks-gr:
+	CHECK_DB=$(FLOW_BUILD)/db/global_route.odb CHECK_PARASITICS=global_route CHECK_WORK=$(CHECK_CLOCKS_GR_WORK) \
+	  CHECK_REPORT=$(CHECK_CLOCKS_GR_WORK)/report.txt CHECK_JOBS=$(CHECKS_JOBS) $(CHECKS_OPENROAD) scripts/check_clocks.tcl
 
 check-tm2:
 	$(CHECKS_PYTHON) scripts/check_tm2_spacing.py $(CHECK_TM2_LAYOUT)

@@ -8,7 +8,7 @@ if [ -z "$source_db" ]; then
   source_db=$build/db/cts.odb
   [ -f $build/db/final.odb ] && source_db=$build/db/final.odb
 fi
-folder=build/checks/selftest/clocks
+folder=${CHECK_SELFTEST_WORK:-build/checks/selftest/clocks}
 rm -rf "$folder"
 mkdir -p "$folder/constraints"
 export FLOW_VIEWS=${FLOW_VIEWS:-$build/views.tcl}
@@ -25,9 +25,13 @@ SELFTEST_SOURCE=$source_db SELFTEST_DB=$folder/delay_chain.odb SELFTEST_NAMES=$f
   echo "FAIL selftest: the altered database was not written, see $folder/delay_chain.log"
   exit 1
 }
+# source latency ahead of the clk pad, more than the insertion limit, which insertion from the pad
+# input must leave out
+latency=5.0
 cat > "$folder/constraints/demod_chip_func.sdc" <<SDC
 source $PWD/constraints/demod_chip_func.sdc
 set_max_transition -clock_path 0.6 [all_clocks]
+set_clock_latency -source $latency [get_clocks clk_core]
 SDC
 altered_pin=$(head -1 "$folder/altered.txt")
 chain_stage=$(sed -n 2p "$folder/altered.txt")
@@ -55,11 +59,18 @@ if ! grep -A12 "clock-path slew:" "$report" | grep -qF "$chain_stage"; then
   failed=1
 fi
 if grep -A12 "insertion over" "$folder/unaltered/report.txt" | grep -qF "$altered_pin"; then
-  echo "FAIL selftest: $altered_pin is already over the limit on the unaltered database"
+  echo "FAIL selftest: $altered_pin is over the limit on the unaltered database, or its insertion counts the source latency"
+  failed=1
+fi
+read -r earliest driver < <(awk '$1 == "func" && $3 == "clk_core" && $5 == "rise" {print $7, $10}' "$folder/unaltered/report.txt")
+if [ -z "$driver" ] || ! awk -v earliest="$earliest" -v driver="$driver" -v latency=$latency \
+  'BEGIN {exit !(driver >= latency && earliest < latency)}'; then
+  echo "FAIL selftest: with $latency ns of source latency the pad input of clk arrives ${driver:-never} ns after the edge" \
+    "and the earliest clk_core pin ${earliest:-never} ns after it"
   failed=1
 fi
 grep -E "insertion over|clock-path slew:" -A3 "$report" | grep -F -e "$altered_pin" -e "delay_chain" | head -4
 if [ $failed -ne 0 ]; then
   exit 1
 fi
-echo "PASS selftest: check_clocks fails on a clock pin behind a delay chain and on its slew"
+echo "PASS selftest: check_clocks fails on a clock pin behind a delay chain and on its slew, and counts insertion from the pad input"
