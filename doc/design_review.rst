@@ -142,3 +142,124 @@ Bench runs are named by their plusargs (``test=...``), and the scripts are liste
      - minor
      - Samples leave the front end at least 14 cycles apart.
      - ``test=fifo``
+
+Clock tree plan
+---------------
+
+The group trees were planned again after the second and third sign-off missed the insertion and skew
+limits at the slow corner.
+A first reading of the new plan gave CK-1 to CK-6, and a reading of the specification with the plan
+against the requirements, working through the latest falling sink in shift, a gated group beside a
+macro, clk_adc in both mode sets, the rule nets between the straps and hold at group crossings, gave
+CK-7 to CK-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CK-1
+     - The clock tree stage and global route read only the flow constraints, which hold ``test_mode`` at 0.
+       The by-part report there paired the falling pad edge (1.078 ns) with the rising branch, so a falling
+       group read about 0.7 ns early, and the clk_adc and clk_spi sinks that join G0 and G3 in the test
+       modes were in no row.
+     - serious
+     - Both stages are also timed in func and shift, the by-part report follows the adc and spi muxes and
+       gives skew per edge set, and the clock check runs as pass or fail on the global-route database
+       with the corner extraction values.
+     - clock trials record, by-part tables at global route in func and shift
+   * - CK-2
+     - A clock gate hung at a cluster's depth adds its own 0.26 to 0.33 ns, so every gated sink lands about
+       0.3 ns behind its neighbours. Delay line B in G1 has 680 registers behind one gate.
+     - serious
+     - A gate counts as two stages and joins its group at the height of its subtree, each gate drives one
+       buffer beside it, and gates are copied so that no copy has more than 64 registers or spans a macro.
+     - gated against ungated arrival report of the clock tree stage, check_clocks on the release build
+   * - CK-3
+     - Upper tree nets on the trunk rule overran the routing room between the TopMetal1 straps at the core
+       centre, where all trees start.
+     - serious
+     - Only the trunk nets take the rule, strips are entered from their west ends, and the clock tree
+       stage counts rule nets per strap gap.
+     - trunk report of the clock tree stage, global-route overflow of each attempt
+   * - CK-4
+     - The specification added no delay cell to any branch, while clk_adc's balance into G0 sits in G0's
+       feed to the adc mux.
+     - minor
+     - That delay is made of buffers and wire, and the specification says that no delay cell is used.
+     - check_clocks for clk_adc in func and shift
+   * - CK-5
+     - The fitted wire values are for minimum width, and the trunk rule roughly halves resistance, so the
+       estimate of rule nets is off.
+     - minor
+     - The rule's own values were measured on the extraction, and only the trunk takes the rule.
+     - clock stage delay measurement
+   * - CK-6
+     - A gate copy across a macro from its enable's driver moves the crossing onto the enable net.
+     - minor
+     - Copies are cut by region, so a copy stands in the region of its registers, and its enable net is
+       repaired as data.
+     - setup and gating checks of the release build
+   * - CK-7
+     - The plan named no driver for the trunk, so a wrapper mux seemed to drive 1.5 mm of wide wire.
+     - minor
+     - The specification now names the sg13g2_buf_16 beside each wrapper mux and at each trunk end.
+     - by-part report (wrapper and trunk columns)
+   * - CK-8
+     - With the old budget the falling groups in shift kept 0.12 ns, and the plan did not say whether the
+       5% derate applies to insertion.
+     - serious
+     - Insertion is the late arrival without the derate, measured from the port, and the new trees take
+       about 1 ns less than the 1.5 ns budget at the clock tree stage.
+     - check_clocks on the release build
+   * - CK-9
+     - The core centre lies on the west edge of tap bank 2, so the trunk ends could not stand there.
+     - minor
+     - The trunk ends stand in a row west of the bank.
+     - placement check of the clock tree stage
+   * - CK-10
+     - A lockup latch opens on the same pad edge on which the falling-group flop after it captures, so the
+       latch to flop path is a same-edge path with no half-cycle margin.
+     - minor
+     - None in the plan. The path is timed and repaired for hold like any other path in shift and capture.
+     - hold in shift and capture at both corners in the sign-off
+   * - CK-11
+     - Chains stitched by location also cross between G0 and G2 and between G1 and G3, on one edge, and get
+       no lockup latch.
+     - minor
+     - None. Such a crossing is a same-edge path within one balanced edge set, timed for hold at both
+       corners. A latch there would give half a cycle of margin that the timing does not need.
+     - hold in shift at both corners in the sign-off, scan shift simulation
+   * - CK-12
+     - A gate copy in a strip is taller than the strip's own tree and joins above the strip top, so its
+       feed does not enter through the strip's west end.
+     - minor
+     - Items of one strip are clustered only with each other at every level, so a gate copy joins its
+       strip's subtree below the strip's top buffer, with a buffer of one load where the heights differ.
+     - clock tree stage log and global-route overflow of each attempt
+   * - CK-13
+     - The number of rule nets per strap gap was unbounded.
+     - minor
+     - Only the four trunk nets take the rule, and the trunk report counts them per gap.
+     - trunk report of the clock tree stage
+   * - CK-14
+     - The test section said that no delay cell is added to any branch, while balance adds buffers.
+     - minor
+     - The text now says that no sg13g2_dlygate is used and that balance is by buffers and wire.
+     - specification text
+   * - CK-15
+     - The exception that leaves crossings between clk_core, clk_adc and clk_spi without a hold check did
+       not say that it holds only in func and bist.
+     - minor
+     - The specification now limits it to func and bist. The shift and capture constraints have no such
+       exception.
+     - hold in shift and capture in the sign-off
+   * - CK-16
+     - The free height of the east stack and its row heights were those of the estimated outline.
+     - minor
+     - The specification gives them at the frozen outline.
+     - floorplan check

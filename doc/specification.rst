@@ -723,8 +723,8 @@ BIST and the clock and reset control.
 Each group has its own branch from the clock wrapper at the northwest corner of the core.
 While ``test_mode`` is 1, G0 and G2 are clocked on the rising edge of ``clk`` and G1 and G3 on its falling
 edge, so the shift current is split between two edges 20 ns apart at 25 MHz.
-The polarity follows the static ``test_mode`` pin, so no branch glitches when ``scan_en`` changes, and no
-delay cell is added to any branch.
+The polarity follows the static ``test_mode`` pin, so no branch glitches when ``scan_en`` changes.
+No delay cell (sg13g2_dlygate) sits in any clock branch, and the groups are balanced by buffers and wire.
 A functional path between a rising and a falling group is then a half-cycle path of 20 ns, with 20 ns of
 hold margin.
 In test modes the clk_adc domain is clocked from G0's branch through a mux beside the capture flops, and
@@ -753,20 +753,102 @@ The wrapper holds one inverter and four 2:1 muxes, one for each group, so the fo
 cells in func and bist.
 While ``test_mode`` is 1 the muxes of G1 and G3 select the inverted clock.
 
-A trunk with a non-default rule (wider wires at wider spacing) carries the four branches from the wrapper
-to the core centre, where the four group trees start.
+A trunk with a non-default rule (twice the width at twice the spacing on Metal2 to TopMetal1) carries
+the four branches from the wrapper to the core centre, where the four group trees start.
+Each branch has an sg13g2_buf_16 beside its mux, which drives the trunk, and one at the trunk end, which
+drives the group tree.
+The core centre lies on the west edge of tap bank 2, so the four trunk ends stand in a row west of it.
 The TopMetal1 power straps cross the whole core from north to south, so the trunk uses TopMetal1 for its
 north-south run, in a gap between two straps, and Metal5 for its east-west run.
 Rooting the trees at the centre puts the far sinks (the lanes and tap banks near the east edge, the front
 end and input chip buffers near the south edge) within half a core side of a root, instead of across the
 diagonal of the die.
 
+Each group tree is built from its sinks up to the trunk end, so that every flop and macro clock pin
+of a group passes the same number of buffer stages below the trunk end.
+Sinks are cut by location into clusters of at most eight, each driven by an sg13g2_buf_8 at its centre.
+Each level above cuts the buffers of the level below, again at most eight to a net, and drives them
+from an sg13g2_buf_16 at their centre, until the trunk end drives at most eight.
+No repeater is placed along a wire and no net serves sinks of more than one level, since the earlier
+trees spent most of their delay on repeaters every 100 um and on balance buffers towards the deepest
+branch.
 The tap banks and despreading buffers on the east edge leave strips that open only to the west.
-At the centre each group's branch splits into one buffer for its sinks west of the macro stack and one
-for its sinks in each strip, placed at the centre of those sinks.
-The nets from the centre to the strip buffers are routed like the trunk, over the macros on TopMetal1
-and Metal5, and each buffer roots a tree that stays in its strip.
-The trees of a group are balanced by buffers at the centre ahead of the earlier ones.
+Sinks in a strip are clustered only with sinks of the same strip, and the top buffer of each strip
+stands at its west end, so its feed enters the strip on Metal5 inside it instead of crossing the macros.
+Only the trunk nets take the rule.
+A tree net of 1,500 um on Metal5 would gain about 50 ps from it, while the top nets of all four trees
+leave the core centre beside the trunk ends, where the trunk needs the room.
+The clock tree stage counts the rule nets that run north and south in each gap between the TopMetal1
+straps, which holds four.
+
+The tree's shape follows from its unit delays, measured at the slow corner on the extraction of the
+routed release 1.1 layout with the func constraints (scripts/clock_stage_delays.tcl, whose output is kept
+with the runs as the clock stage delays record).
+
+.. list-table:: Unit delays of the clock tree at the slow corner
+   :header-rows: 1
+
+   * - Element
+     - Load
+     - Delay (ps)
+   * - sg13g2_buf_16, fanout 1
+     - one buf_16 input, 3.5 um of wire
+     - 98
+   * - sg13g2_buf_16, fanout 4
+     - four buf_16 inputs, 10 fF of wire
+     - 120
+   * - sg13g2_buf_16, fanout 8
+     - eight buf_16 inputs, 19 fF of wire
+     - 144
+   * - sg13g2_buf_16, fanout 8
+     - eight flop clock pins, 19 fF of wire
+     - 110
+   * - Metal5, 100 um
+     - 0.439 ohm/um, 0.213 fF/um
+     - 9.4
+   * - Metal5 under the trunk rule, 100 um
+     - 0.441 ohm/um, 0.131 fF/um
+     - 6.1
+   * - TopMetal1 under the trunk rule, 100 um
+     - 0.013 ohm/um, 0.094 fF/um
+     - 3.7
+
+The extraction rules hold one width for each layer, so the trunk rule lowers only capacitance, through
+its wider spacing, and not resistance.
+In a chain of equal stages a buf_16 drives 1,060 um of Metal5 into the next buf_16 before the slew there
+reaches 150 ps, and the delay per micron falls as the spacing grows, so the spacing of least delay is the
+longest that meets the slew limit.
+At that spacing Metal5 costs 28 ps per 100 um, while a repeater every 100 um costs about 110 ps per 100 um.
+The fanout limit of 8 then sets the depth: four levels cover 2,048 sinks, and the least delay from the
+core centre to a sink 1,500 um away is 0.99 ns through five buffer levels on Metal5.
+The trees therefore have no repeaters, and every level ends its net at up to eight inputs.
+
+A clock gate counts as two buffer stages, since an sg13g2_slgcp_1 takes 0.26 to 0.33 ns at the slow
+corner into 23 to 39 fF.
+Each gate drives one sg13g2_buf_16 beside it, which drives the leaf buffers of at most 64 registers.
+The registers of a gate are cut first by region (west of the stack, or one strip) and then by location
+into parts of at most 64.
+The gate keeps the first part, and each further part gets a copy of the gate at its centre, with the
+same enable and ``scan_en``.
+A gate and its subtree join the group tree at the level that matches the height of the subtree, so
+gated and ungated sinks of a group pass the same number of stage equivalents.
+The four trees are brought to the same height by buffers at the trunk end, since func and bist clock
+all four groups on one edge.
+The global route stage then times the clock nets on their routes, which the placement estimate reads
+0.25 to 0.5 ns fast on the upper levels, and balances the branches.
+An early branch gets sg13g2_buf_16 buffers ahead of it, each about 0.1 ns at the slow corner, until its
+latest sink comes up to the latest of its siblings, first below each top buffer of a group, then between
+the top buffers and then between the groups at their trunk ends.
+
+The adc clock mux drives the top buffers of the clk_adc tree, which stand beside it, and the capture
+gates of the ADC FIFOs are the tree's only gated branches.
+A mux that drove the tree's top net of 1,300 um itself took clk_adc to 4.06 ns at global route.
+The capture gates are copied for every eight registers, so that each copy drives one leaf buffer and
+the adc tree with its mux is no taller than G0's own tree.
+In the test modes G0 reaches the mux through its own branch of G0's tree, which joins at the height of
+the adc tree plus one stage for the mux, so the delay that balances clk_adc into G0 sits in buffers and
+wire of that branch, which only the test modes use.
+The clk_spi tree below the spi clock mux joins G3 in the same way.
 
 The other clock cells sit beside the logic that they clock, so that no test branch crosses the die.
 
@@ -791,8 +873,11 @@ The other clock cells sit beside the logic that they clock, so that no test bran
      - with the logic that they gate
      - sg13g2_slgcp_1, held open by ``scan_en``
 
-Insertion delay is measured at the slow corner from the pad edge that clocks a group to every flop and
-macro clock pin of that group.
+Insertion delay is measured at the slow corner from the arrival at the clock port (``clk``,
+``adc_clk`` or ``spi_sclk``) to every flop and macro clock pin that the port clocks.
+The port arrival keeps the slew of the board driver of the constraints but not its delay, which is
+0.246 ns on the falling edge.
+The figure is the late arrival without the 5% derate that the timing sign-off applies to paths.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -873,10 +958,12 @@ that they must cover.
 The release of the SPI frame reset at the falling edge of ``spi_cs_n`` is timed as recovery against the
 first rising edge of ``spi_sclk``, within the budget of the SPI inputs.
 
-Every path between clk_core, clk_adc and clk_spi ends in a two-stage synchronizer, or in a word that a
-synchronized Gray pointer or toggle qualifies.
+In func and bist every path between clk_core, clk_adc and clk_spi ends in a two-stage synchronizer, or
+in a word that a synchronized Gray pointer or toggle qualifies.
 Such a path is bounded at 8 ns of data delay without clock latency, below one core period, and has no hold
 check.
+In shift and capture clk_adc and clk_spi are branches of G0 and G3, so these paths are timed for setup
+and hold like any other path of those groups.
 The bound keeps the bits of a Gray pointer in order, and every held word settled before the synchronized
 pointer or toggle can select it.
 Paths from ``rst_n`` carry the same bound, since the chip reset is asserted asynchronously and released
@@ -951,7 +1038,7 @@ Every macro keeps a 2 um halo free of rows.
 Signals route on Metal2 to TopMetal1, and TopMetal2 carries only the supplies.
 
 The east stack shares the core height that the macros leave free among the logic between them.
-At the outline below that height is 971.64 um.
+At the frozen outline (a core of 1,542.24 um) that height is 1,032.12 um.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -963,7 +1050,7 @@ At the outline below that height is 971.64 um.
    * - despreading buffer 1
      - northeast corner
      - R0
-     - the despreader, in a row 145.7 um high (15% of the free height)
+     - the despreader, in a row 154.8 um high (15% of the free height)
    * - despreading buffer 0
      - below the despreader
      - MX
@@ -971,7 +1058,7 @@ At the outline below that height is 971.64 um.
    * - tap bank 3
      - back to back with despreading buffer 0
      - R0
-     - lanes 2 and 3, in a row 267.2 um high (27.5%)
+     - lanes 2 and 3, in a row 283.8 um high (27.5%)
    * - tap bank 2
      - below lanes 2 and 3
      - MX
@@ -979,9 +1066,9 @@ At the outline below that height is 971.64 um.
    * - tap bank 1
      - back to back with tap bank 2
      - R0
-     - lanes 0 and 1, in a row 267.2 um high (27.5%)
+     - lanes 0 and 1, in a row 283.8 um high (27.5%)
    * - tap bank 0
-     - below lanes 0 and 1, 291.5 um above the south edge (30%)
+     - below lanes 0 and 1, 309.6 um above the south edge (30%)
      - MX
      - lanes 0 and 1
    * - input chip buffers A and B

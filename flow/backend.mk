@@ -9,14 +9,22 @@ BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl flow/fanout_trees.tcl
 
 .PHONY: cts global-route route eco electrical finish gds do-gds
 
+# the clock report of a stage reads the func and shift constraints, one mode and corner per session
+CLOCK_REPORT_INPUTS := flow/clock_report.tcl constraints/demod_chip_func.sdc constraints/demod_chip_shift.sdc \
+  constraints/demod_chip_scan.sdc
+CLOCK_REPORT = CLOCK_REPORT_DB=$(FLOW_BUILD)/db/$(1).odb CLOCK_REPORT_STAGE=$(1) $(OPENROAD) flow/clock_report.tcl
+CLOCK_PARTS = $(FLOW_BUILD)/reports/$(1)_clock_parts_func.txt $(FLOW_BUILD)/reports/$(1)_clock_parts_shift.txt
+
 cts: place
-	@$(STAGE) cts --inputs $(call STAMP,place) flow/cts.tcl $(BACKEND_COMMON) \
-	  --outputs $(FLOW_BUILD)/db/cts.odb -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) cts --inputs $(call STAMP,place) flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON) $(CLOCK_REPORT_INPUTS) \
+	  --outputs $(FLOW_BUILD)/db/cts.odb $(call CLOCK_PARTS,cts) \
+	  -- bash -c "$(OPENROAD) flow/cts.tcl && $(call CLOCK_REPORT,cts)"
 
 global-route: cts
 	@$(STAGE) global_route --inputs $(call STAMP,cts) flow/global_route.tcl flow/congestion_picture.py \
-	  $(BACKEND_COMMON) --outputs $(FLOW_BUILD)/db/global_route.odb $(FLOW_BUILD)/db/route.guide \
-	  -- $(OPENROAD) flow/global_route.tcl
+	  $(BACKEND_COMMON) $(CLOCK_REPORT_INPUTS) --outputs $(FLOW_BUILD)/db/global_route.odb $(FLOW_BUILD)/db/route.guide \
+	  $(call CLOCK_PARTS,global_route) \
+	  -- bash -c "$(OPENROAD) flow/global_route.tcl && $(call CLOCK_REPORT,global_route)"
 
 # the routed stages are timed in every mode, on an extraction for each corner
 SCENE_INPUTS := flow/scene_report.tcl constraints/demod_chip_func.sdc constraints/demod_chip_shift.sdc \
@@ -28,7 +36,7 @@ route: global-route
 	  -- bash -c "$(OPENROAD) flow/route.tcl && REPORT_STAGE=route $(OPENROAD) flow/scene_report.tcl"
 
 eco: route
-	@$(STAGE) eco --inputs $(call STAMP,route) flow/eco.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
+	@$(STAGE) eco --inputs $(call STAMP,route) flow/eco.tcl flow/eco_common.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
 	  --outputs $(FLOW_BUILD)/db/eco.odb $(FLOW_BUILD)/db/eco_slow.spef $(FLOW_BUILD)/db/eco_fast.spef \
 	  -- bash -c "$(OPENROAD) flow/eco.tcl && REPORT_STAGE=eco $(OPENROAD) flow/scene_report.tcl"
 

@@ -1,12 +1,13 @@
 source flow/load.tcl
 source flow/clock_network.tcl
 source flow/fanout_trees.tcl
+source flow/clock_tree.tcl
 
-# the tree is built from clocks at its roots, before the flow constraints are read, since the builder
-# balances gated and macro branches only against a clock that starts on the net it builds
+# the trees are built before the flow constraints are read, with no clock defined
 read_db $db_dir/placed.odb
 read_timing_views
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+corner_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,8 +50,7 @@ foreach {group root} [lrange $::clock_root_nets 0 7] {
   }
 }
 
-# the trunk cells keep their places; the tree builder skips a net driven by a buffer that a repair
-# inserted, so they are marked as placed by hand
+# the trunk cells keep their places through the later legalizing
 join_fences
 detailed_placement
 foreach inst $trunk_cells {
@@ -75,11 +75,9 @@ foreach net $trunk_nets {
 
 # strips of the east macro stack
 # The tap banks and despreading buffers span the east half of the core, and the strips between them
-# open only to the west. The builder does not see the macros, so its branches crossed them, and the
-# router took such nets round the west ends of the banks or the input chip buffers, up to 2.8 mm (2 ns
-# of skew at the first sign-off). The sinks of a group in each strip get a buffer at their centre, the
-# rest a buffer at the tap, and the nets from the tap to the strip buffers are routed as trunks over
-# the macros. The builder makes a tree below each buffer.
+# open only to the west. Clock nets that crossed the macros were taken round the west ends of the banks
+# or the input chip buffers, up to 2.8 mm (2 ns of skew at the first sign-off), so the trees keep the
+# sinks of each strip apart from the rest.
 set stack {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -113,140 +111,88 @@ proc strip_of {x y} {
   return -1
 }
 
-# a register or macro counts where its clock pin is, a gate or mux where most of the sinks below it are
-proc pin_strip {iterm} {
-  set box [$iterm getBBox]
-  return [strip_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# group trees from the trunk end
+# Every sink of a group passes the same number of stages below the trunk end, since repeaters along
+# a wire or balance towards a slower branch are what made the earlier trees deep. Gates and the adc and
+# spi muxes join their group at the height of the tree below them.
+set fanout 8
+set gate_fanout 1
+set mux_fanout 8
+set gate_sinks 64
+set clock_tree_count 0
+set clock_gate_copies 0
+set clock_gates {}
+set root_heights {}
+# the adc and spi trees stay low, with gate copies of at most eight registers, so that with their mux
+# they are no taller than G0
+set gate_sinks 8
+foreach {name root} [lrange $::clock_root_nets 8 end] {
+  dict set root_heights [$root getName] [build_net_tree $root $mux_fanout clock_tree_[string tolower $name] 1]
 }
-
-proc load_strip {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] && ![string match *gcp* [[$inst getMaster] getName]]} {
-    return [pin_strip $iterm]
-  }
-  set votes {}
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      lassign [clock_network [$output getNet]] nets sinks
-      foreach sink $sinks {
-        dict incr votes [pin_strip $sink]
-      }
-    }
-  }
-  if {[dict size $votes] == 0} {
-    return [pin_strip $iterm]
-  }
-  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-}
-
-proc centre {iterms} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $iterms]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $iterms]}]
-  }
-  return [list $x $y]
-}
-
-set split_buffers {}
-set moved_gates 0
+set gate_sinks 64
+set group_heights {}
 foreach {group root} [lrange $::clock_root_nets 0 7] {
-  set tap [dict get $tap_nets $group]
-  set by_strip {}
-  foreach iterm [$tap getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set strip [load_strip $iterm]
-    dict lappend by_strip $strip $iterm
-
-    # a gate on the other side of a macro from its sinks moves to them
-    set inst [$iterm getInst]
-    if {[string match *gcp* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      if {[strip_of $x $y] != $strip} {
-        lassign [clock_network [[$inst findITerm GCLK] getNet]] nets sinks
-        lassign [centre $sinks] x y
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        incr moved_gates
-      }
-    }
-  }
-  if {[dict size $by_strip] == 1 && [dict exists $by_strip -1]} {
-    continue
-  }
-  set low [string tolower $group]
-  set buffers {}
-  dict for {strip iterms} $by_strip {
-    if {$strip == -1} {
-      lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
-      set location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu + $row_height}]]
-      set name clock_west_$low
-    } else {
-      set location [centre $iterms]
-      set name clock_strip_${low}_$strip
-    }
-    set inserted [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-      -location $location -buffer_name $name -net_name ${name}_net]
-    lappend buffers [$block findInst [get_full_name $inserted]]
-    puts "clock split: $group has [llength $iterms] loads in strip $strip"
-  }
-  dict set split_buffers $group $buffers
+  dict set group_heights $group [build_net_tree [dict get $tap_nets $group] $fanout clock_tree_[string tolower $group]]
 }
-puts "clock split: $moved_gates clock gates moved to the strip of their sinks"
+puts "clock tree: heights [dict merge $root_heights $group_heights]"
+foreach gate $clock_gates {
+  puts "clock tree: gate [lindex $gate 0] with [lindex $gate 1] sinks, [lindex $gate 2] levels below it"
+}
+
+# a strip's top buffer stands at its west end, so that its feed enters the strip on Metal5 inside it
+# rather than over the macros
+set moved 0
+dict for {group tap} $tap_nets {
+  foreach iterm [load_iterms $tap] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set strip [strip_of $x $y]
+    if {[string match clock_tree_* [$inst getName]] && $strip >= 0} {
+      lassign [lindex $strips $strip] x0 y0 x1 y1
+      $inst setLocation [expr {$x0 + 10 * $dbu}] [expr {($y0 + $y1) / 2}]
+      incr moved
+    }
+  }
+}
+puts "clock tree: $moved strip feeds moved to the west ends of their strips"
+
+# groups of equal height, for func and bist
+set tallest [tcl::mathfunc::max {*}[dict values $group_heights]]
+dict for {group height} $group_heights {
+  set tap [dict get $tap_nets $group]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
+  for {set level $height} {$level < $tallest} {incr level} {
+    insert_buffer -net [$tap getName] -buffer_cell $trunk_cell \
+      -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu - ($level - $height + 1) * $row_height}]] \
+      -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_net_[string tolower $group]
+  }
+}
+
+# the tree nets keep the default rule
+# A tree net of 1,500 um on Metal5 gains about 50 ps from the rule, while the top nets of all groups
+# leave the core centre together with the trunks, and with the rule the router dropped it from the
+# trunk to relieve the gcells there.
+
 join_fences
 detailed_placement
-dict for {group buffers} $split_buffers {
-  foreach inst $buffers {
+foreach inst [$block getInsts] {
+  if {[string match clock_tree_* [$inst getName]] || [string match clock_balance_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
     $inst setSourceType USER
   }
 }
 
-# tree below the trunk, from the core centre
-# only the group taps and split buffers carry a clock here, so the adc and spi trees hang below G0 and
-# G3 as in the test modes, and the builder balances them into those groups
-set tree_clocks {}
-foreach {group root} [lrange $::clock_root_nets 0 7] {
-  if {[dict exists $split_buffers $group]} {
-    set drivers [lmap inst [dict get $split_buffers $group] {$inst findITerm X}]
-  } else {
-    set drivers [list [$root getFirstOutput]]
-  }
-  foreach driver $drivers {
-    set name tree_[string tolower $group]_[llength $tree_clocks]
-    create_clock -name $name -period 8.333 [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend tree_clocks $name
-  }
-}
-
-# the long upper levels of the tree route on the upper metals, so it is estimated on Metal5
-set_wire_rc -clock -layer Metal5
-repair_clock_inverters
-
-# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks and branch
-# points get buffers. Dummy loads are left out, since with two corners loaded the builder picks the
-# fast library's inverter for them, which has no layout master (CTS-0118).
-clock_tree_synthesis -root_buf $trunk_cell -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-  -branching_point_buffers_distance 20 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-
-foreach name $tree_clocks {
-  delete_clock [get_clocks $name]
-}
-
 # constraints again, now with propagated clocks from the pads
+# the upper levels route on the upper metals, so clock nets are estimated on Metal5
 set ::clock_tree_built 1
+set_wire_rc -clock -layer Metal5
 read_sdc $::env(FLOW_SDC)
 set ::clock_root_nets [clock_roots]
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_clock_tree_built.txt
 
-# the builder hangs a few sinks on upper branch nets, hundreds of microns from their driver; such
-# sinks within 100 um of each other get a buffer beside them, for a clock pin slew within 150 ps
+# sinks over the slew aim within 100 um of each other get a buffer beside them, for a clock pin slew
+# within 150 ps; a leaf cluster of sparse registers can span a few hundred microns
 set slew_limit 0.12
 set neighbourhood [expr {100 * $dbu}]
 foreach {group root} $::clock_root_nets {
@@ -277,76 +223,6 @@ foreach {group root} $::clock_root_nets {
 }
 estimate_parasitics -placement
 
-# group balance at the taps
-# func and bist clock all four groups on one edge; each buffer adds about 0.1 ns at the slow corner.
-proc group_mean {root} {
-  lassign [clock_network $root] nets sinks
-  set arrivals [sink_arrivals $sinks max]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# balance of the trees of a split group, by buffers at the tap ahead of the earlier ones
-proc split_mean {inst} {
-  lassign [clock_network [[$inst findITerm X] getNet]] nets sinks
-  set arrivals [sink_arrivals $sinks max]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# a round adds the buffers that the gap calls for at once, since each timing update takes about a minute
-set buffer_delay 0.1
-sta::find_timing_cmd 1
-dict for {group buffers} $split_buffers {
-  set low [string tolower $group]
-  lassign [[[[dict get $tap_nets $group] getFirstOutput] getInst] getLocation] end_x end_y
-  for {set round 0} {$round < 3} {incr round} {
-    set means [lmap inst $buffers {split_mean $inst}]
-    set latest [tcl::mathfunc::max {*}$means]
-    puts [format "clock split: %s tree means %s ns" $group [join [lmap mean $means {format %.3f $mean}] " "]]
-    set added 0
-    foreach inst $buffers mean $means {
-      set count [expr {int(round(($latest - $mean) / $buffer_delay))}]
-      set offset [expr {20.0 * [lsearch -exact $buffers $inst]}]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $trunk_cell -load_pins [list [sta_pin [$inst findITerm A]]] \
-          -location [list [expr {double($end_x) / $dbu - $offset}] [expr {double($end_y) / $dbu + (2 + $index) * $row_height}]] \
-          -buffer_name clock_split_$low -net_name clock_split_net_$low
-        incr added
-      }
-    }
-    if {$added == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    sta::find_timing_cmd 1
-  }
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  set means {}
-  foreach {group root} [lrange $::clock_root_nets 0 7] {
-    lappend means [group_mean $root]
-  }
-  set latest [tcl::mathfunc::max {*}$means]
-  puts [format "clock balance: group means %s ns" [join [lmap mean $means {format %.3f $mean}] " "]]
-  set added 0
-  foreach {group root} [lrange $::clock_root_nets 0 7] mean $means {
-    set tap [dict get $tap_nets $group]
-    lassign [[[$tap getFirstOutput] getInst] getLocation] end_x end_y
-    set count [expr {int(round(($latest - $mean) / $buffer_delay))}]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -net [$tap getName] -buffer_cell $trunk_cell \
-        -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu - $row_height}]] \
-        -buffer_name clock_balance_[string tolower $group] -net_name clock_balance_net_[string tolower $group]
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  sta::find_timing_cmd 1
-}
-
 join_fences
 detailed_placement
 estimate_parasitics -placement
@@ -370,17 +246,6 @@ check_placement -verbose
 # trunk guides, Metal5 east-west and TopMetal1 north-south
 # The trunk is routed alone and its guides stay in the database for the routing stage. The TopMetal1
 # straps leave 33.8 um between them, room for all four trunks.
-dict for {group buffers} $split_buffers {
-  foreach inst $buffers {
-    if {[string match clock_strip_* [$inst getName]]} {
-      set feed [[$inst findITerm A] getNet]
-      if {[lsearch -exact $trunk_nets $feed] < 0} {
-        assign_ndr -ndr clock_trunk -net [$feed getName]
-        lappend trunk_nets $feed
-      }
-    }
-  }
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal5-TopMetal1
 set_nets_to_route [lmap net $trunk_nets {$net getName}]
 global_route
@@ -388,9 +253,47 @@ set report [open $report_dir/cts_trunk.txt w]
 foreach net $trunk_nets {
   set layers {}
   foreach guide [$net getGuides] {
-    dict incr layers [[$guide getLayer] getName]
+    if {[$guide getLayer] ne "NULL"} {
+      dict incr layers [[$guide getLayer] getName]
+    }
   }
   puts $report "[$net getName] guides by layer: $layers"
+}
+
+# rule nets running north-south in each gap between the TopMetal1 straps; a gap holds four
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1" && [$wire getDY] > [$wire getDX]} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set straps [lsort -integer -index 0 -unique $straps]
+set gap_nets {}
+foreach net $trunk_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$guide getLayer] eq "NULL" || [[$guide getLayer] getName] ne "TopMetal1" || [$box dy] <= [$box dx]} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+      if {$x > [lindex $left 1] && $x < [lindex $right 0]} {
+        dict set gap_nets [lindex $left 1] [$net getName] 1
+      }
+    }
+  }
+}
+dict for {gap nets} $gap_nets {
+  set count [dict size $nets]
+  puts $report [format "strap gap at x %.1f um: %d rule nets north-south%s" [expr {double($gap) / $dbu}] $count \
+    [expr {$count > 4 ? ", over the four that fit" : ""}]]
 }
 close $report
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -400,6 +303,7 @@ write_db $db_dir/cts.odb
 # reports
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_clock_tree.txt
+report_gated_arrivals $report_dir/cts_clock_gates.txt
 report_slack $report_dir/cts_timing_summary.txt cts
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 3 > $report_dir/cts_setup_paths.txt

@@ -1,5 +1,7 @@
 source flow/load.tcl
 source flow/clock_network.tcl
+source flow/fanout_trees.tcl
+source flow/clock_tree.tcl
 set ::clock_tree_built 1
 open_stage cts
 
@@ -88,6 +90,40 @@ write_db $db_dir/global_route.odb
 # repair on global route parasitics
 estimate_parasitics -global_routing
 report_slack $report_dir/global_route_timing_before_repair.txt global_route
+report_clock_tree $report_dir/global_route_clock_tree_before_balance.txt
+
+# clock balance on the global route
+# The clock tree stage sees the upper tree nets 0.25 to 0.5 ns faster than the global route, where
+# gated branches and the small groups come out early, so the branches of every tree net are balanced
+# here, from the leaves up, and then the groups at their trunk ends.
+# the placement is legal here, so the legalizer only sets up its rows for the buffer insertion, which
+# otherwise stopped with a floating point exception
+detailed_placement
+global_route -start_incremental
+set balance_buffers 0
+foreach {name root} $::clock_root_nets {
+  set top [expr {$name in {clk_adc clk_spi} ? $root : [group_top_net $root]}]
+  incr balance_buffers [align_tree $top clock_delay_[string tolower $name]]
+}
+set latest {}
+foreach {group root} [lrange $::clock_root_nets 0 7] {
+  dict set latest $group [lindex [branch_range [[[group_top_net $root] getFirstOutput] getInst]] 1]
+}
+set group_latest [tcl::mathfunc::max {*}[dict values $latest]]
+foreach {group root} [lrange $::clock_root_nets 0 7] {
+  set top [group_top_net $root]
+  set count [expr {int(($group_latest - [dict get $latest $group]) / $::branch_delay)}]
+  for {set index 0} {$index < $count} {incr index} {
+    buffer_behind $top clock_balance_late_[string tolower $group]
+    incr balance_buffers
+  }
+}
+puts "clock balance: $balance_buffers buffers ahead of early branches and groups"
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_balance.rpt
+estimate_parasitics -global_routing
+report_clock_tree $report_dir/global_route_clock_tree_balanced.txt
 without_test_cases {
   repair_design -max_wire_length 800
 }
