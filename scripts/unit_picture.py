@@ -27,6 +27,12 @@ INSERTED = re.compile(
     r"^(fanout\d+|fanout_tree_\d+|wire\d+|rebuffer\d+|split\d+|place\d+|hold\d+|load_slew\d+|max_length\d+"
     r"|max_cap\d+|input\d+|output\d+|clkbuf_.*|clkload\d+|clock_.*|delaybuf_.*|ANTENNA_.*|scan_lockup_.*)$")
 
+# clock tree cells that the clock tree stage inserts
+CLOCK_CELLS = re.compile(r"^clock_(tree|trunk|balance|delay|gate_copy|near)_")
+TRUNK_RULE = "clock_trunk"
+# tree nets this many levels above the leaf nets and higher are drawn at the greatest width
+TREE_LEVELS = 3
+
 MACRO_NAMES = [
     (re.compile(r"u_eq/gen_bank\[(\d+)\]"), lambda match: f"tap bank {match.group(1)}"),
     (re.compile(r"u_pl/u_chip_buffer_([a-z])\b"), lambda match: f"chip buffer {match.group(1).upper()}"),
@@ -45,6 +51,8 @@ PAD_FILL = np.array((222, 206, 170), dtype=float)
 INK = np.array((20, 20, 20), dtype=float)
 PAD_INK = np.array((110, 90, 60), dtype=float)
 GREY_INK = np.array((90, 90, 90), dtype=float)
+CLOCK_INK = np.array((10, 10, 10), dtype=float)
+CLOCK_HALO = np.array((255, 255, 255), dtype=float)
 
 
 class PictureError(Exception):
@@ -53,10 +61,11 @@ class PictureError(Exception):
 
 def read_lef(paths):
     masters = {}
+    outputs = {}
     for path in paths:
         if not os.path.isfile(path):
             raise PictureError(f"LEF file {path} is missing")
-        name, size, kind = None, None, None
+        name, size, kind, pin = None, None, None, None
         properties = False
         with open(path) as handle:
             for line in handle:
@@ -70,7 +79,14 @@ def read_lef(paths):
                 if properties:
                     continue
                 if len(words) > 1 and (words[0] == "MACRO" or (words[0] == "SITE" and name is None)):
-                    name, size, kind = words[1], None, "SITE" if words[0] == "SITE" else ""
+                    name, size, kind, pin = words[1], None, "SITE" if words[0] == "SITE" else "", None
+                    outputs[name] = set()
+                elif name and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[name].add(pin)
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "CLASS" and kind != "SITE":
                     kind = " ".join(words[1:]).rstrip(";").strip()
                 elif name and words[0] == "SIZE" and len(words) >= 4:
@@ -82,7 +98,7 @@ def read_lef(paths):
                     name = None
     if not masters:
         raise PictureError("no macro sizes in the LEF files")
-    return masters
+    return masters, outputs
 
 
 def unescape(name):
@@ -177,9 +193,152 @@ def parse_component(path, number, words, masters):
     raise PictureError(f"{path}:{number}: {name} is not placed")
 
 
-def classify(components, masters, scale):
+def read_clock_nets(path):
+    pins = {}
+    nets = []
+    section, expected, counted = None, {}, {}
+    statement = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("PINS", "NETS") and len(words) > 1:
+                    section = words[0]
+                    expected[section] = int(words[1]) if words[1].isdigit() else None
+                    counted[section] = 0
+                continue
+            if words[:2] == ["END", section]:
+                if statement:
+                    raise PictureError(f"{path}:{number}: unfinished statement at END {section}")
+                section = None
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            if statement[0] != "-" or len(statement) < 3:
+                raise PictureError(f"{path}:{number}: {section} statement is not understood")
+            counted[section] += 1
+            if section == "PINS":
+                pins[unescape(statement[1])] = parse_pin(path, number, statement)
+            elif "USE" in statement and statement[statement.index("USE") + 1] == "CLOCK":
+                nets.append(parse_net(path, number, statement))
+            statement = []
+    for section in ("PINS", "NETS"):
+        if section not in counted:
+            raise PictureError(f"{path}: no {section} section, so the clock nets are unknown")
+        if expected[section] is not None and expected[section] != counted[section]:
+            raise PictureError(f"{path}: {section} says {expected[section]}, {counted[section]} read")
+    return pins, nets
+
+
+def parse_pin(path, number, words):
+    direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "COVER"):
+            try:
+                return direction, (int(words[index + 2]), int(words[index + 3]))
+            except (IndexError, ValueError):
+                raise PictureError(f"{path}:{number}: placement of pin {words[1]} is not understood")
+    return direction, None
+
+
+def parse_net(path, number, words):
+    name = unescape(words[1])
+    end = words.index("+") if "+" in words else len(words) - 1
+    connections = []
+    index = 2
+    while index < end:
+        if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+            raise PictureError(f"{path}:{number}: connections of net {name} are not understood")
+        connections.append((unescape(words[index + 1]), words[index + 2]))
+        index += 4
+    rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
+    return name, connections, rule
+
+
+def clock_network(nets, pins, components, masters, outputs, scale):
+    cells = {}
+    for name, master, x, y, orient in components:
+        (width, height), kind = masters[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        cells[name] = (master, (x, y, x + round(width * scale), y + round(height * scale)), kind)
+
+    # driver of every clock net
+    drivers = {}
+    for name, connections, rule in nets:
+        candidates = []
+        for instance, pin in connections:
+            if instance == "PIN":
+                if pin not in pins:
+                    raise PictureError(f"clock net {name}: pin {pin} is not in the PINS section")
+                if pins[pin][0] == "INPUT":
+                    candidates.append((instance, pin))
+            elif instance not in cells:
+                raise PictureError(f"clock net {name}: component {instance} is not in the COMPONENTS section")
+            elif pin in outputs.get(cells[instance][0], ()):
+                candidates.append((instance, pin))
+        if len(candidates) != 1:
+            raise PictureError(f"clock net {name} has {len(candidates)} drivers")
+        drivers[name] = candidates[0]
+    loads = {name: [connection for connection in connections if connection != drivers[name]]
+             for name, connections, rule in nets}
+    driven = {instance: name for name, (instance, _) in drivers.items() if instance != "PIN"}
+    heights = {}
+
+    # levels above the leaf nets, whose loads drive no clock net
+    def height(name):
+        if name not in heights:
+            heights[name] = 0
+            below = [driven[instance] for instance, _ in loads[name] if instance in driven]
+            heights[name] = 1 + max(height(net) for net in below) if below else 0
+        return heights[name]
+
+    def centre(instance, pin):
+        if instance == "PIN":
+            if pins[pin][1] is None:
+                raise PictureError(f"clock pin {pin} is not placed")
+            return pins[pin][1]
+        x0, y0, x1, y1 = cells[instance][1]
+        return (x0 + x1) / 2.0, (y0 + y1) / 2.0
+
+    # one star for each net, ending at the outline of a macro to keep its name readable
+    network = {"trunk": [], "tree": [], "leaf": []}
+    counts = {"trunk": 0, "tree": 0, "leaf": 0}
+    for name, connections, rule in nets:
+        start = centre(*drivers[name])
+        if rule == TRUNK_RULE:
+            kind = "trunk"
+        elif height(name):
+            kind = "tree"
+        else:
+            kind = "leaf"
+        counts[kind] += 1
+        for instance, pin in loads[name]:
+            end = centre(instance, pin)
+            if instance != "PIN" and cells[instance][2].startswith("BLOCK"):
+                end = clip_to_box(start, end, cells[instance][1])
+            network[kind].append((height(name), start, end))
+    return network, counts
+
+
+def clip_to_box(start, end, box):
+    x0, y0, x1, y1 = box
+    if x0 <= start[0] <= x1 and y0 <= start[1] <= y1:
+        return end
+    entry = 0.0
+    for position, delta, low, high in ((start[0], end[0] - start[0], x0, x1), (start[1], end[1] - start[1], y0, y1)):
+        if delta:
+            near = min((low - position) / delta, (high - position) / delta)
+            entry = max(entry, near)
+    return start[0] + entry * (end[0] - start[0]), start[1] + entry * (end[1] - start[1])
+
+
+def classify(components, masters, scale, clock=False):
     unit_boxes = [[] for _ in range(len(UNITS) + 1)]
-    macros, pads, covers = [], [], []
+    macros, pads, covers, clock_boxes = [], [], [], []
     for name, master, x, y, orient in components:
         (width, height), kind = masters[master]
         if orient in ("W", "E", "FW", "FE"):
@@ -193,9 +352,11 @@ def classify(components, masters, scale):
             covers.append(box)
         elif kind == "CORE SPACER":
             continue
+        elif clock and CLOCK_CELLS.match(name.rsplit("/", 1)[-1]):
+            clock_boxes.append(box)
         else:
             unit_boxes[unit_of(name)].append(box)
-    return unit_boxes, macros, pads, covers
+    return unit_boxes, macros, pads, covers, clock_boxes
 
 
 def unit_of(name):
@@ -264,6 +425,32 @@ class Canvas:
             segment = self.image[y0:y1 + thickness, column:column + thickness]
             segment[mask_y[:segment.shape[0]], :] = colour
 
+    def stroke(self, segments, radius):
+        mask = np.zeros(self.image.shape[:2])
+        reach = radius + 1.0
+        for (x0, y0), (x1, y1) in segments:
+            column0 = max(int(np.floor(min(x0, x1) - reach)), 0)
+            column1 = min(int(np.ceil(max(x0, x1) + reach)) + 1, mask.shape[1])
+            row0 = max(int(np.floor(min(y0, y1) - reach)), 0)
+            row1 = min(int(np.ceil(max(y0, y1) + reach)) + 1, mask.shape[0])
+            if column1 <= column0 or row1 <= row0:
+                continue
+            xs = np.arange(column0, column1) + 0.5 - x0
+            ys = np.arange(row0, row1)[:, None] + 0.5 - y0
+            dx, dy = x1 - x0, y1 - y0
+            length = dx * dx + dy * dy
+            t = np.clip((xs * dx + ys * dy) / length, 0.0, 1.0) if length else np.zeros((ys.size, xs.size))
+            distance = np.hypot(xs - t * dx, ys - t * dy)
+            view = mask[row0:row1, column0:column1]
+            np.maximum(view, np.clip(radius + 0.5 - distance, 0.0, 1.0), out=view)
+        return mask
+
+    def lines(self, segments, radius, halo, strength, colour=CLOCK_INK):
+        if halo:
+            self.image += (0.8 * self.stroke(segments, radius + halo))[..., None] * (CLOCK_HALO - self.image)
+        ink = strength * self.stroke(segments, radius)
+        self.image += ink[..., None] * (np.asarray(colour, dtype=float) - self.image)
+
     def text(self, x, y, words, height, colour=INK, anchor="left"):
         glyphs = db.TextGenerator.default_generator().text(words, 0.001, 100.0)
         if glyphs.is_empty():
@@ -313,25 +500,30 @@ def scale_length(width_um):
     return 10
 
 
-def legend_entries(counts, macros, detailed):
+def legend_entries(counts, macros, detailed, clock=None):
     entries = []
     for index, count in enumerate(counts):
         label, colour = (UNITS[index][1], UNITS[index][2]) if index < len(UNITS) else NO_UNIT
         entries.append(("cells", label, colour, f"{count} cells" if detailed else None))
+    if clock:
+        nets = clock["counts"]["tree"] + clock["counts"]["leaf"]
+        entries.append(("clock", "clock tree", CLOCK_INK,
+                        f"{nets} nets, {len(clock['cells'])} cells" if detailed else None))
+        entries.append(("trunk", "clock trunk", CLOCK_INK, f"{clock['counts']['trunk']} nets" if detailed else None))
     entries.append(("macro", f"SRAM macro ({len(macros)})", MACRO_FILL, None))
     entries.append(("pad", "pad ring", PAD_FILL, None))
     entries.append(("core", "core outline", INK, None))
     return entries
 
 
-def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pads, covers):
+def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pads, covers, clock=None):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     side = width >= 1000
     font = max(8.0, width / 110.0)
     margin = int(font * 1.5)
     swatch = int(font * 1.3)
     counts = [len(boxes) for boxes in unit_boxes]
-    entries = legend_entries(counts, macros, side)
+    entries = legend_entries(counts, macros, side, clock)
     entry_width = swatch + font * 0.6 + max(text_width(label, font) for _, label, _, _ in entries) + font
     entry_height = font * (2.6 if side else 1.9)
     if side:
@@ -360,6 +552,8 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
         if boxes:
             # a pixel half covered by cells shows the unit colour at full strength
             canvas.blend(np.clip(canvas.coverage(boxes) * 2.0, 0.0, 1.0), colour)
+    if clock and clock["cells"]:
+        canvas.blend(np.clip(canvas.coverage(clock["cells"]) * 2.0, 0.0, 1.0), CLOCK_INK)
 
     # pad ring and macros
     thin = max(1, int(round(width / 1600.0)))
@@ -393,6 +587,14 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
         for number, line in enumerate(lines):
             canvas.text((x0 + x1) / 2.0, first + number * size * 1.4, line, size, anchor="centre")
 
+    # clock tree, leaf nets first so that the upper levels stay on top
+    if clock:
+        widths = clock_widths(width)
+        for kind, level in [("leaf", 0)] + [("tree", level) for level in range(1, TREE_LEVELS + 1)] + [("trunk", 0)]:
+            segments = [(point(canvas, start), point(canvas, end)) for height, start, end in clock["network"][kind]
+                        if kind != "tree" or min(height, TREE_LEVELS) == level]
+            canvas.lines(segments, *widths[kind if kind != "tree" else level])
+
     # legend
     x, y = legend_x, legend_y
     if side:
@@ -410,6 +612,12 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
         box = (x, y, x + swatch, y + swatch)
         if kind == "core":
             canvas.outline((x, y + swatch / 2.0 - thin, x + swatch, y + swatch / 2.0 + thin), INK, thin, dash=3)
+        elif kind in ("clock", "trunk"):
+            middle = y + swatch / 2.0
+            if kind == "clock":
+                cell = swatch * 0.3
+                canvas.fill((x + swatch - cell, middle - cell / 2.0, x + swatch, middle + cell / 2.0), colour)
+            canvas.lines([((x, middle), (x + swatch, middle))], *clock_widths(width)[2 if kind == "clock" else kind])
         else:
             canvas.fill(box, colour)
         if kind == "macro":
@@ -445,6 +653,20 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
     return counts, missing
 
 
+def clock_widths(width):
+    # radius of the line, width of its halo in pixels and strength of its ink, for each level
+    line = max(width / 1600.0, 0.5)
+    widths = {"leaf": (0.3 * line, 0.0, 0.45), "trunk": (1.8 * line, 1.2 * line, 1.0)}
+    for level in range(1, TREE_LEVELS + 1):
+        widths[level] = ((0.2 + 0.3 * level) * line, 0.7 * line, 1.0)
+    return widths
+
+
+def point(canvas, position):
+    return (canvas.left + (position[0] - canvas.die[0]) / canvas.pixel,
+            canvas.top + (canvas.die[3] - position[1]) / canvas.pixel)
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -468,18 +690,26 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--small", help="second, smaller picture")
     parser.add_argument("--small-width", type=int, default=500)
+    parser.add_argument("--clock", action="store_true", help="draw the clock nets over the units")
     args = parser.parse_args()
 
     try:
-        masters = read_lef(args.lef)
+        masters, outputs = read_lef(args.lef)
         design, scale, die, core, components = read_def(args.def_file, masters)
-        unit_boxes, macros, pads, covers = classify(components, masters, scale)
+        unit_boxes, macros, pads, covers, clock_boxes = classify(components, masters, scale, args.clock)
+        clock = None
+        if args.clock:
+            pins, nets = read_clock_nets(args.def_file)
+            if not nets:
+                raise PictureError(f"{args.def_file}: no net with USE CLOCK")
+            network, net_counts = clock_network(nets, pins, components, masters, outputs, scale)
+            clock = {"network": network, "counts": net_counts, "cells": clock_boxes}
         pictures = [(args.png, args.width)]
         if args.small:
             pictures.append((args.small, args.small_width))
         for path, width in pictures:
             counts, missing = draw(path, width, design, os.path.basename(args.def_file), scale, die, core,
-                                   unit_boxes, macros, pads, covers)
+                                   unit_boxes, macros, pads, covers, clock)
             print(f"unit_picture: {path}, {width} px wide")
             for label in missing:
                 print(f"unit_picture: no room for the label {label} in {path}")
@@ -492,6 +722,10 @@ def main():
         print(f"  {label:26s} {count:6d} cells")
     print(f"  {'SRAM macros':26s} {len(macros):6d}")
     print(f"  {'pad ring cells':26s} {len(pads):6d}")
+    if clock:
+        print(f"  {'clock buffers':26s} {len(clock_boxes):6d}")
+        for kind in ("trunk", "tree", "leaf"):
+            print(f"  {'clock ' + kind + ' nets':26s} {net_counts[kind]:6d}  {len(network[kind]):6d} lines")
     return 0
 
 
