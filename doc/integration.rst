@@ -180,8 +180,9 @@ The front end takes a sample pair at most every 14 core cycles, so ``adc_clk`` m
 average, or the input FIFO fills and drops pairs (STATUS.FIFO_OVERFLOW).
 Register reads over SPI need ``clk`` to be running, and return 0 without it.
 
-Inside the chip, each clock must reach its registers within 3.5 ns of its pad edge, with at most 0.6 ns of
-skew on one edge.
+Inside the chip, each clock must reach its registers within 3.5 ns of its arrival at the pad input, with
+at most 0.6 ns of skew on one edge.
+The board driver's own delay is not part of that figure, but its slew is.
 The latest measure is in the list of what is not signed off, below.
 
 Board timing

@@ -108,3 +108,188 @@ that have not brought the insertion within 3.5 ns; the miss stays in signoff/pen
 the final run.
 A tree that fans out wider than two per level above the gates, or gates cloned per strip so that no gated
 group spans a macro, is the next step, and neither was tried.
+
+Group trees built by level
+--------------------------
+
+The measurement of the unit delays (runs/clock_stage_delays.txt, from scripts/clock_stage_delays.tcl on
+the routed database of a rebuild of release 1.1) showed where the old trees spent their time: the
+farthest sink of each group sat 17 to 19 buf_16 levels below its tap, at 2.21 to 2.35 ns, where five
+levels without repeaters would take 0.99 ns.
+The group trees are therefore no longer made by the tree builder.
+flow/clock_tree.tcl builds each tree from its sinks up, with leaf buffers for at most eight sinks and
+levels of buf_16 above them, and gives every sink of a group the same number of stages below the trunk
+end.
+
+Each attempt below ran the clock tree stage and the global route on the placement of the rebuild at 4
+threads, each in its own build folder.
+Figures are the flow's clock report (late arrival at the slow corner after the edge at the clock pad,
+func, flow constraints) at the end of the clock tree stage and at the end of the global route stage.
+
+.. list-table:: Latest sink and skew by group, slow corner (ns)
+   :header-rows: 1
+
+   * - Attempt
+     - Stage
+     - G0
+     - G1
+     - G2
+     - G3
+     - clk_adc
+     - Outcome
+   * - Release 1.1 flow (rebuild)
+     - global route
+     - 3.311 / 0.192
+     - 3.395 / 0.134
+     - 4.114 / 1.004
+     - 3.452 / 0.256
+     - 3.782 / 0.510
+     - reference; setup -0.115 ns, hold +0.051 ns
+   * - 1: tree by level, one copy of each gate, gates into four buffers
+     - clock tree
+     - 2.786 / 0.870
+     - 2.506 / 0.573
+     - 3.104 / 1.171
+     - 2.314 / 0.481
+     - 2.894 / 0.355
+     - gated nets up to 1,457 um, and the delay lines' gates (680 registers) set the trees at six levels;
+       stopped at the clock tree stage
+   * - 2: gate copies of at most 32 registers, rule on tree nets over 400 um
+     - clock tree
+     - 2.605 / 0.682
+     - 2.198 / 0.247
+     - 2.504 / 0.674
+     - 2.229 / 0.290
+     - 2.805 / 0.347
+     - a gate into four leaf buffers took 0.50 ns at 0.48 ns of slew; the 62 rule nets kept the global
+       route in extra iterations, and it was stopped
+   * - 3: each gate into one buf_16 beside it, copies of at most 64 registers
+     - clock tree
+     - 2.203 / 0.278
+     - 2.094 / 0.150
+     - 2.303 / 0.330
+     - 2.129 / 0.270
+     - 2.671 / 0.114
+     - kept; not routed, since its rule nets were those of attempt 2
+   * - 4: rule on the trunk only
+     - global route
+     - 2.844 / 0.537
+     - 2.529 / 0.197
+     - 2.797 / 0.535
+     - 2.587 / 0.432
+     - 4.059 / 0.272
+     - no overflow, setup -0.065 ns, hold +0.038 ns; the adc mux drove the 1,282 um top net of its tree
+   * - 5: two buf_16 beside the adc and spi muxes
+     - global route
+     - 2.793 / 0.399
+     - 2.612 / 0.227
+     - 2.951 / 0.562
+     - 2.721 / 0.400
+     - 2.585 / 0.166
+     - clk_adc mended, but its tree grew to six levels and every group to seven
+   * - 7: up to eight buf_16 beside the adc mux, adc gate copies of at most eight registers
+     - global route
+     - 2.579 / 0.347
+     - 2.487 / 0.259
+     - 2.781 / 0.565
+     - 2.401 / 0.362
+     - 2.580 / 0.230
+     - every group at five levels, setup -0.036 ns, hold +0.043 ns; skew over the four groups 0.751 ns
+       from the pad, with gated branches and G3 early by up to 0.4 ns
+   * - 10: 7 with the branches below and between the top buffers balanced at global route
+     - global route
+     - 2.717 / 0.248
+     - 2.618 / 0.164
+     - 2.836 / 0.571
+     - 2.680 / 0.338
+     - 2.977 / 0.630
+     - 91 buffers; skew over the groups 0.571 ns, clk_adc 0.630 ns, setup -0.121 ns
+   * - 11: every tree net balanced from the leaves up at global route
+     - global route
+     - 2.738 / 0.194
+     - 2.644 / 0.135
+     - 2.925 / 0.309
+     - 2.684 / 0.144
+     - 3.002 / 0.134
+     - 179 buffers; released as 1.2; setup -0.131 ns, hold +0.042 ns, no overflow
+
+Attempts 6 and 8 were checks of single changes at the clock tree stage that went into 7 and 10.
+Attempt 9 was 7 with the branch balance, which first stopped with a floating point exception in the
+detailed placer when the resizer inserted a buffer at this stage (a legalizing pass before the
+insertion sets up the placer's rows), and then with an inconsistent parasitics state after buffers
+made through the database alone (EST-0104); the resizer's insertion with an incremental global route
+around it works.
+A first run of attempt 4 gave the rule to the top tree nets over 800 um as well (12 nets), and the
+router dropped the rule on three of them to relieve the core centre (GRT-0273).
+The release 1.1 flow also drops it on some trunk nets there (four GRT-0273 warnings in its clock tree
+stage log).
+
+With attempt 11, check_clocks on the global-route database (make check-clocks-gr, insertion from the
+pad input) passes every mode at the fast corner and func, bist and the falling edge of shift and capture
+at the slow corner.
+It fails the rising edge of shift and capture at the slow corner, with 0.890 ns of skew.
+The by-part report of the stage shows why:
+
+.. code-block:: text
+
+   stage global_route, mode shift, slow corner, parasitics estimated from global routing
+   group    pad       edge   sinks      pad  wrapper    trunk tree_min tree_max total_max
+   G0       clk       rise    2037    0.152    0.244    0.412    1.420    1.613     2.421
+   G1       clk       fall    1516    0.839    0.330    0.415    1.371    1.506     3.090
+   G2       clk       rise    2417    0.152    0.257    0.483    1.412    1.721     2.613
+   G3       clk       fall     791    0.839    0.352    0.417    1.379    1.523     3.131
+   clk_adc  clk       rise     306    0.152    0.244    0.412    2.175    2.309     3.117
+   clk_spi  clk       fall      67    0.839    0.352    0.417    1.502    1.531     3.138
+
+In shift the clk_adc sinks reach 2.18 to 2.31 ns below G0's trunk end, against 1.42 to 1.61 ns for G0's
+own sinks.
+The feed from G0's top net to the adc mux at the south edge and the mux take about 1.07 ns, and the adc
+tree below the mux was balanced up to its four farthest sinks, the adc reset and run synchronizers,
+which the placer put 1,100 um from the mux beside the other reset logic and whose branch crosses the
+macro stack.
+
+Attempt 12 placed those four synchronizers a row above the adc mux in the macro stage (a trial clone,
+placement and everything after it run again at 3 threads).
+At global route every skew was then within its limit: 0.374 ns over the four groups in func, 0.413 ns
+on the rising edge and 0.360 ns on the falling edge of shift, and 0.127 ns in clk_adc.
+Insertion from the pad input reached 3.529 ns on the falling edge of shift, since the trees came out
+taller (259 balance buffers against 179), and G3's tree, which runs from the core centre out to the
+northwest corner and back, set the latest branch that every group was balanced up to.
+
+.. code-block:: text
+
+   stage global_route, mode shift, slow corner, parasitics estimated from global routing
+   group    pad       edge   sinks      pad  wrapper    trunk tree_min tree_max total_max
+   G0       clk       rise    2037    0.152    0.244    0.416    1.576    1.817     2.628
+   G1       clk       fall    1516    0.839    0.330    0.416    1.738    1.852     3.438
+   G2       clk       rise    2417    0.152    0.257    0.496    1.611    1.837     2.742
+   G3       clk       fall     791    0.839    0.352    0.421    1.715    1.917     3.529
+   clk_adc  clk       rise     306    0.152    0.244    0.416    1.862    1.989     2.800
+   clk_spi  clk       fall      67    0.839    0.352    0.421    1.557    1.568     3.180
+
+Attempt 13 ended each trunk at the centre of its group's sinks instead of the core centre (G3 at
+(984, 1602) um, G0 at (990, 862) um), on the placement of attempt 12.
+Skew stayed within its limit (0.275 ns in func, 0.369 and 0.441 ns on the rising and falling edges of
+shift), and the falling edge of shift reached 3.511 ns, now through G1, whose latest branch took 1.94 ns
+below its trunk end.
+
+.. code-block:: text
+
+   stage global_route, mode shift, slow corner, parasitics estimated from global routing
+   group    pad       edge   sinks      pad  wrapper    trunk tree_min tree_max total_max
+   G0       clk       rise    2037    0.152    0.244    0.422    1.712    1.884     2.702
+   G1       clk       fall    1516    0.839    0.330    0.401    1.710    1.942     3.511
+   G2       clk       rise    2417    0.152    0.257    0.531    1.551    1.780     2.720
+   G3       clk       fall     791    0.839    0.352    0.368    1.678    1.889     3.448
+   clk_adc  clk       rise     306    0.152    0.244    0.422    1.914    2.041     2.859
+   clk_spi  clk       fall      67    0.839    0.352    0.368    1.512    1.525     3.084
+
+Neither attempt was released: each needs the placement run again, and each still misses a limit at
+global route.
+What limits the trees now is their upper levels: at global route a buf_16 that drives eight loads over
+a millimetre takes 0.3 to 0.4 ns, five such levels and the balance up to the slowest branch come to 1.7
+to 1.9 ns against the 1.5 ns aim, and the falling edge leaves the tree 1.93 ns (pad 0.84 ns, wrapper
+0.35 ns and trunk 0.40 ns).
+The next step is to take the upper levels onto TopMetal1 (0.013 ohm/um, 0.094 fF/um under the rule
+against 0.44 ohm/um and 0.21 fF/um on Metal5) within the strap-gap count, and to place the adc
+synchronizers beside the adc mux as in attempt 12.

@@ -29,7 +29,7 @@ Read from route.odb and eco.odb of that run (OpenROAD sessions on the two databa
 So the ECO's detailed route reworked non-default-rule wires that it had read back from the database,
 where the routing stage, which routes them from their guides alone, left them whole.
 The ECO and its antenna rounds now remove the wires of these 15 nets before each route and route them
-anew from the trunk guides of the global routing stage (flow/eco.tcl, ``route_ndr_nets_anew``).
+anew from the trunk guides of the global routing stage (``route_ndr_nets_anew``, now in flow/eco_common.tcl).
 
 The stage reports (flow/scene_report.tcl) now count the drivers whose nets the extraction covers only in
 part (``report_parasitic_annotation``) as a miss.
