@@ -12,6 +12,8 @@ proc routing_settings {} {
 # rule or of the clock type, are set do-not-touch; returns the count of clock network nets
 # A first ECO resized cells on the trunk and strip nets, whose wires it then removed, and the route that
 # followed left five of them open, with TopMetal1 and Metal5 shapes under the minimum width and area.
+# Clock gates stay open to repair, since the design repair buffers their enable nets, which the gate
+# copies lengthen, and stopped (RSZ-3006) at a do-not-touch gate's enable pin; a gate has one size.
 proc keep_clock_network {} {
   set block [ord::get_db_block]
   set ::clock_root_nets [clock_roots]
@@ -21,7 +23,7 @@ proc keep_clock_network {} {
     foreach net $nets {
       $net setDoNotTouch 1
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] && ![string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
           [$iterm getInst] setDoNotTouch 1
         }
       }
