@@ -760,9 +760,9 @@ drives the group tree.
 The core centre lies on the west edge of tap bank 2, so the four trunk ends stand in a row west of it.
 The TopMetal1 power straps cross the whole core from north to south, so the trunk uses TopMetal1 for its
 north-south run, in a gap between two straps, and Metal5 for its east-west run.
-Rooting the trees at the centre puts the far sinks (the lanes and tap banks near the east edge, the front
-end and input chip buffers near the south edge) within half a core side of a root, instead of across the
-diagonal of the die.
+Rooting the trees at the centre puts every sink within one core side of a root in Manhattan distance,
+where the far sinks (the lanes and tap banks near the east edge, the front end and input chip buffers
+near the south edge) are two core sides from the northwest corner.
 
 Each group tree is built from its sinks up to the trunk end, so that every flop and macro clock pin
 of a group passes the same number of buffer stages below the trunk end.

@@ -281,3 +281,12 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean; no slew, capacitance or fanout miss
      - 1,027,415 (cell_area_um2 of the command)
      - release_1.1.rst
+   * - clock trees by level, attempts 1 to 13, on the placement of a rebuild of release 1.1
+     - clock tree and global route, 4 threads
+     - -0.131 (attempt 11)
+     - -0.689
+     - +0.042 (fast)
+     - 0
+     - not routed
+     - 
+     - clock_trials.rst
