@@ -683,7 +683,7 @@ check; each is under a row of signoff/pending.
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
    * - Clock insertion and skew (scripts/check_clocks.tcl)
      - 3.5 ns and 0.6 ns
-     - at the slow corner, insertion up to 3.968 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns on 6 pins; skew 0.958 ns (func) and 1.063 ns (shift); within both at the fast corner
+     - in release 1.1, at the slow corner, insertion up to 4.073 ns and skew up to 1.063 ns; in release 1.2 (runs/release_1.2.rst), insertion within 3.5 ns everywhere (at most 3.059 ns from the pad input) and skew 0.851 ns on the rising edge of shift and capture at the slow corner, every other skew within 0.6 ns
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that
