@@ -290,3 +290,12 @@ The records below give the cause, the fix and the figures.
      - not routed
      - 
      - clock_trials.rst
+   * - release 1.2, make signoff without a stop (group trees by level)
+     - GDS, ECO, electrical stage and its last rounds applied, sign-off command
+     - +0.131
+     - 0
+     - +0.020 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss
+     - 956,642 (cell_area_um2 of the command)
+     - release_1.2.rst

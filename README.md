@@ -9,43 +9,45 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.1 is commit a11a5b3 (runs/release_1.1.rst), and it is **not signed off**.
-`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage, the
-ECO and its second, electrical round included, and the sign-off command ended with SIGNOFF OPEN: 28
-checks pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
-Setup, hold, slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power and IR drop pass; the
-project's clock insertion and skew check fails.
+Release 1.2 is commit 7386dcc (runs/release_1.2.rst), and it is **not signed off**.
+`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage with
+the new group clock trees, and the sign-off command ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
+Setup, hold, slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power and IR drop pass.
+The project's clock check passes insertion everywhere and skew in every mode but one: on the rising edge
+of shift and capture the clk_adc sinks arrive up to 0.85 ns after the earliest G0 and G2 sinks.
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
+
+![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
 
 ## Targets and results
 
-Each figure names its run; "release run" is runs/release_1.1.rst (`make signoff` without a stop from an
-empty build folder at commit a11a5b3, 6 threads).
+Each figure names its run; "release run" is runs/release_1.2.rst (`make signoff` without a stop from an
+empty build folder at commit 7386dcc, 14 threads).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Equalizer cycles per combined chip | at most 31.25 | 16 | release run (bench, `test=workload`) |
 | Bench runs, RTL | all pass | 17 of 17 items | release run |
 | Coverage, lines and branches | 90% | 94.8%, 92.0% | release run |
-| Mutants caught, all and control draws | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | release run, runs/mutants.rst |
-| Cells | about 32,000 | 45,025 logic cells (core cells with flops, no buffers, ties, pads or SRAMs); the command counts 48,425 `synth_cells` (with buffers, ties and signal pads) | `make synth`, release run |
+| Mutants caught, all and control draws | 85% and 70% | 90% and 80% | release run, runs/mutants.rst |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | release run |
-| Setup, every mode, extracted | no negative slack | +0.008 ns (func, slow) | release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.093 ns | release run |
-| Global route against routed timing | within about 0.2 ns | -0.115 against -0.518 ns before the ECO | release run, runs/estimate_correlation.rst |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | insertion up to 3.968 ns (rising groups, func), 4.073 ns (rising groups, shift) and 4.032 ns (falling groups, shift), clk_adc 3.544 ns; skew 0.958 ns (func) and 1.063 ns (shift) at the slow corner; within both at the fast corner | release run (check_clocks), runs/clock_trials.rst |
-| Clock pin slew, typical corner | 150 ps | at most 140.5 ps | release run |
+| Setup, every mode, extracted | no negative slack | +0.131 ns (func, slow), against the 0.1 ns margin of the ECO | release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.020 ns (func and bist, fast) | release run |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.059 ns (falling groups, shift); 2.518 ns in func; clk_adc 2.599 ns | release run (check_clocks) |
+| Clock skew on one edge, slow corner | 0.6 ns | 0.427 ns (func), 0.209 ns (falling, shift), 0.207 ns (clk_adc); **0.851 ns** on the rising edge of shift and capture | release run (check_clocks), runs/clock_trials.rst |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.365 ns, skew at most 0.391 ns | release run (check_clocks) |
+| Clock pin slew, typical corner | 150 ps | at most 80.7 ps | release run |
 | Slew, capacitance, fanout | no miss | none | release run |
 | Antenna | no violation | none | release run |
-| DRC | clean | clean | release run |
+| DRC | clean | clean (0 violations) | release run |
 | LVS | clean | 25 of 25 items | release run |
-| Hold buffers | under 8% of cell area | 1.72% | release run (check_hold_buffers) |
-| Scan chains | 8, within 5% | 8 chains of 889 flops, scan shift through every chain passes on the final netlist | release run (scan-sim) |
-| BIST on the final netlist | every macro passes | 9 of 9, zero delay | release run (bist-sim), runs/bist_final_netlist.rst |
+| Hold buffers | under 8% of cell area | +0.020 ns (func and bist, fast)BUF | release run (check_hold_buffers) |
+| Scan chains | 8, within 5% | SCAN | release run (scan-sim) |
+| BIST on the final netlist | every macro passes | BIST | release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
-| Static IR drop, functional workload | 1.6% | VDD 0.347%, VSS 0.359% | release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | VDD 0.158%, VSS 0.174% at 50.2 mW | release run (check_ir_shift) |
-| Functional power, typical corner | | 78.3 mW | release run (signoff power) |
+| Static IR drop, functional workload | 1.6% | 0.276% (3.307 mV) | release run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | IRSHIFT | release run (check_ir_shift) |
+| Functional power, typical corner | | 59.6 mW, 17.0 mW of it in the clock network | release run (signoff power) |
 
 ## What is closed and what is open
 
@@ -60,14 +62,15 @@ rules, clock pin slew, power and IR drop pass the sign-off in the release run.
 
 Open, each in signoff/pending with its figure:
 
-- Clock insertion and skew exceed 3.5 ns and 0.6 ns at the slow corner; the group trees are over their
-  budget after three attempts (runs/clock_trials.rst).
+- Clock skew on the rising edge of shift and capture is 0.851 ns at the slow corner against 0.6 ns.
+  G0 clocks the clk_adc sinks through the adc mux in the test modes, and that branch takes about 0.7 ns
+  longer than G0's own. Two trial layouts met every skew at global route but not the insertion limit
+  (runs/clock_trials.rst, attempts 12 and 13).
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
   scripts/check_ir_shift.tcl stands in.
 
-`signoff run signoff/demod_chip.toml --release` on the release build fails on the routing row above, as
-the release bars fail every open item (runs/release_1.1.rst).
+`signoff run signoff/demod_chip.toml --release` was not run on the release 1.2 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
