@@ -153,7 +153,43 @@ The last line: ``SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: rout
 frozen, rebuilt, levels, faults, record``.
 ``signoff run --release`` was not run on this build.
 
-PROJECT_SCRIPTS
+Project scripts
+---------------
+
+``make signoff`` ended with ``ci: 8 passed, 2 failed`` (failed steps: signoff, since only SIGNOFF PASS
+passes the step, and clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Verdict
+     - Figure
+   * - layout (GDS, views, chain description)
+     - pass
+     - 
+   * - bist-sim
+     - pass
+     - 9 of 9 macros
+   * - scan-sim
+     - pass
+     - 8 chains of 889 flops, 3 lockup latches, 1,842 shift cycles
+   * - ir-shift
+     - pass
+     - VDD 1.60 mV (0.133%), VSS 1.57 mV (0.131%) at 43.0 mW
+   * - clocks (check_clocks)
+     - fail
+     - skew 0.851 ns on the rising edge of shift and capture at the slow corner; every other figure
+       within 3.5 ns and 0.6 ns (table above)
+   * - tm2
+     - pass
+     - 
+   * - hold-buffers
+     - pass
+     - 1,078 cells, 1.84% of standard-cell area
+   * - utilization, reset-x
+     - pass
+     - utilization 0.5314; no unknown after reset
 
 Differences from release 1.1
 ----------------------------

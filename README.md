@@ -41,12 +41,12 @@ empty build folder at commit 7386dcc, 14 threads).
 | Antenna | no violation | none | release run |
 | DRC | clean | clean (0 violations) | release run |
 | LVS | clean | 25 of 25 items | release run |
-| Hold buffers | under 8% of cell area | +0.020 ns (func and bist, fast)BUF | release run (check_hold_buffers) |
-| Scan chains | 8, within 5% | SCAN | release run (scan-sim) |
-| BIST on the final netlist | every macro passes | BIST | release run (bist-sim) |
+| Hold buffers | under 8% of cell area | 1,078 cells, 1.84% | release run (check_hold_buffers) |
+| Scan chains | 8, within 5% | 8 chains of 889 flops, 3 lockup latches; scan shift through every chain passes on the final netlist | release run (scan-sim) |
+| BIST on the final netlist | every macro passes | 9 of 9 | release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
 | Static IR drop, functional workload | 1.6% | 0.276% (3.307 mV) | release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | IRSHIFT | release run (check_ir_shift) |
+| Static IR drop, shift workload | 1.6% | VDD 0.133%, VSS 0.131% at 43.0 mW | release run (check_ir_shift) |
 | Functional power, typical corner | | 59.6 mW, 17.0 mW of it in the clock network | release run (signoff power) |
 
 ## What is closed and what is open
