@@ -15,6 +15,8 @@ the new group clock trees, and the sign-off command ended with SIGNOFF OPEN: 28 
 Setup, hold, slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power and IR drop pass.
 The project's clock check passes insertion everywhere and skew in every mode but one: on the rising edge
 of shift and capture the clk_adc sinks arrive up to 0.85 ns after the earliest G0 and G2 sinks.
+Release 1.2 is the better build of the two, since its clock insertion is within 3.5 ns everywhere and
+its skew within 0.6 ns on every edge but that one, where release 1.1 missed both in every slow-corner mode.
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 ![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
