@@ -899,6 +899,11 @@ The global route stage then times the clock nets on their routes, which the plac
 An early branch gets sg13g2_buf_16 buffers ahead of it, each about 0.1 ns at the slow corner, until its
 latest sink comes up to the latest of its siblings, first below each top buffer of a group, then between
 the top buffers and then between the groups at their trunk ends.
+The first buffer ahead of a load that stands 400 um or more from its net's driver goes halfway between
+the two, so that the net above carries half the wire to that load and the buffer drives the other half.
+At the load's own cell it left the whole wire on the net above, and on the top nets of G2 and G3, whose
+loads stand up to 1,000 um from the trunk end, its input reached 0.385 ns against the clock-path
+transition limit below on the release 1.3 layout (clock trials record, attempt 19).
 At the trunk ends G0 and G2 are brought up to the latest group, or to 0.15 ns after the latest of G1
 and G3 where that is later, and G1 and G3 to 0.15 ns below G0 and G2.
 The balance buffers come in steps of about 0.1 ns, so G1 and G3 end 0.15 to 0.25 ns early.

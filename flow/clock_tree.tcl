@@ -281,11 +281,32 @@ proc align_branches {net prefix} {
   dict for {iterm range} $ranges {
     set count [expr {int(($latest - [lindex $range 1]) / $::branch_delay)}]
     for {set index 0} {$index < $count} {incr index} {
-      buffer_ahead $iterm $prefix
+      if {$index == 0} {
+        buffer_ahead $iterm $prefix [halfway_location $net $iterm]
+      } else {
+        buffer_ahead $iterm $prefix
+      }
       incr added
     }
   }
   return $added
+}
+
+# where the first buffer ahead of a far load stands
+# A balance buffer at its load's cell left the whole wire to that load on the net above it. On the top
+# nets of G2 and G3, whose loads stand up to 1,000 um from the trunk end, the inputs of those buffers saw
+# 0.31 to 0.39 ns at the slow corner on the release 1.3 layout, against the 0.30 ns clock-path limit.
+# The first buffer of a branch whose load stands 400 um or more from the net's driver goes halfway
+# between the two, so that the net above it carries half that wire and the buffer drives the rest.
+set halfway_length 400
+proc halfway_location {net iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < $::halfway_length * $dbu} {
+    return ""
+  }
+  return [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
 
 # every net of a tree, from the leaves up
@@ -300,13 +321,16 @@ proc align_tree {net prefix} {
   return [expr {$added + [align_branches $net $prefix]}]
 }
 
-# a buffer between a pin and its net, on the pin's cell
-proc buffer_ahead {iterm prefix} {
+# a buffer between a pin and its net, on the pin's cell unless a location in um is given
+proc buffer_ahead {iterm prefix {location ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] x y
+  if {$location eq ""} {
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   set inserted [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [sta_pin $iterm]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}_net]
+    -location $location -buffer_name $prefix -net_name ${prefix}_net]
   set inst [$block findInst [get_full_name $inserted]]
   [[$inst findITerm X] getNet] setSigType CLOCK
   return $inst
