@@ -441,3 +441,65 @@ It did not help: at global route the clock-path transition still failed on 5 pin
 0.530 ns and the falling edge of shift to 3.305 ns, with setup at -0.056 ns.
 The pins over the limit are the inputs of balance buffers, which stand where the load that they delay
 stood, so they see the transition of the long upper net that feeds that load.
+
+Attempt 19
+----------
+
+Attempt 19 is the structure of release 1.4: attempt 17 with the first balance buffer ahead of a load
+that stands 400 um or more from its net's driver placed halfway between the two instead of at the
+load's cell.
+On the release 1.3 layout the four pins over the clock-path transition limit were all inputs of such
+buffers: G3's top net runs from its trunk end at (974, 1583) um to a load at (1130, 578) um, and G2's
+trunk end at (1091, 1134) um drives seven loads up to 816 um away, six of them through balance buffers,
+so each of those buffers took the whole wire to its load onto the top net.
+Halfway, the buffer drives the far half of that wire itself, and the top net carries the near half.
+It was run from the clock tree database of release 1.3 (the same commit's clock tree stage) through
+the global route stage at 8 threads, in a build folder of its own, and check_clocks read the
+global-route database with the flow's fitted wire values:
+
+.. code-block:: text
+
+   stage global_route, mode shift, slow corner, parasitics estimated from global routing
+   group    pad       edge   sinks      pad  wrapper    trunk tree_min tree_max total_max
+   G0       clk       rise    2038    0.152    0.244    0.422    1.536    1.726     2.543
+   G1       clk       fall    1516    0.839    0.330    0.419    1.405    1.573     3.161
+   G2       clk       rise    2417    0.152    0.257    0.546    1.427    1.636     2.592
+   G3       clk       fall     792    0.839    0.352    0.377    1.338    1.526     3.093
+   clk_adc  clk       rise     307    0.152    0.244    0.422    1.605    1.727     2.544
+   clk_spi  clk       fall      67    0.839    0.352    0.377    1.493    1.536     3.103
+
+.. list-table:: Attempt 19 against attempt 17 at global route, check_clocks at the slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 17
+     - Attempt 19
+   * - func and bist, clk insertion / skew
+     - 2.676 / 0.495
+     - 2.592 / 0.454
+   * - func and bist, clk_adc insertion / skew
+     - 2.052 / 0.122
+     - 2.052 / 0.122
+   * - shift and capture, falling insertion / skew
+     - 3.241 / 0.292
+     - 3.161 / 0.255
+   * - shift and capture, rising insertion / skew
+     - 2.676 / 0.306
+     - 2.592 / 0.238
+   * - clock-path transition, worst balance buffer input
+     - 0.384 (8 pins over 0.30 in all)
+     - 0.244
+   * - clock-path transition, adc_clk pad output
+     - 0.327
+     - 0.327
+   * - setup, hold (fast) at global route
+     - -0.182, +0.041
+     - -0.086, +0.033
+
+Every insertion and skew aim is met, and the only pin over the clock-path limit at global route is the
+adc_clk pad output in func and bist, which the estimate reads at 95 fF and which was 0.261 ns on the
+routed release 1.3 layout.
+The balance added 242 buffers as before, and with ``test_mode`` at 1 the adc branch needed none and the
+spi branch one.
+The three strap gaps that the trunk shares with other clock nets are the same as in attempt 17.
+Attempt 19 was taken to the release 1.4 build.

@@ -213,12 +213,22 @@ scripts (the scan simulation with the later load, capture and unload case):
    * - utilization
      - pass
      - 0.5314
+   * - TopMetal2 wide-line spacing (check_tm2_spacing)
+     - pass
+     - 3,094 TopMetal2 shapes, 229 wide parts, 0 violating pairs
+   * - reset check (check_reset_x)
+     - pass
+     - 0 of 52 signals unknown after the chip reset, on the RTL and on the netlist
 
 Of the script steps of ``make signoff`` after the sign-off command, bist-sim passed (all 9 macros, 61 s)
 the scan simulation (shift only, the release commit's script) passed on every chain at 889 cycles, and
-the shift-workload IR drop passed with VDD 1.57 mV (0.131%) and VSS 1.43 mV (0.119%) at 42.3 mW; clocks,
-TopMetal2 spacing, hold buffers, utilization and the reset check ran after this record was written and
-their logs were not read.
+the shift-workload IR drop passed with VDD 1.57 mV (0.131%) and VSS 1.43 mV (0.119%) at 42.3 mW.
+``make signoff`` was then stopped during its clocks step, when the session that ran it ended, so its
+clocks, TopMetal2 spacing, hold buffer, utilization and reset steps have no log of their own.
+check_clocks had been run by hand on the same database (above).
+The other four were run by hand on this build's final files with the release commit's scripts and make
+targets afterwards, with the same results as the table above (hold buffers and utilization) and passes
+for TopMetal2 spacing and the reset check.
 
 Differences from release 1.2
 ----------------------------
