@@ -235,7 +235,8 @@ CK-7 to CK-16.
        clk_adc and clk_spi told apart from G0 and G3 (LS-4). Traced that way, the release 1.2 chains held
        89 same-edge crossings without a latch, 88 of them into or out of clk_adc and clk_spi.
      - lockup latch run, chain description and scan shift simulation on the placed database, and the
-       scan shift simulation on the release 1.3 final netlist (6 latches, every chain 889 cycles)
+       scan shift simulation on the release 1.3 and release 1.4 final netlists (6 latches, every chain 889
+       cycles)
    * - CK-12
      - A gate copy in a strip is taller than the strip's own tree and joins above the strip top, so its
        feed does not enter through the strip's west end.
@@ -382,3 +383,23 @@ balanced against the other clk_adc sinks in func and against G0 in the test mode
      - minor
      - The specification gives six or seven, and the gap report counts each gap against the tracks in it.
      - strap gap report of the global route stage
+   * - LS-11
+     - Found on the release 1.3 build: a balance buffer stood at the cell of the load that it delays, so the
+       whole wire to a far load stayed on the net above it. G3's top net runs 1,000 um from its trunk end
+       to such a load, and G2's trunk end drives six balance buffers up to 816 um away, so four of their
+       inputs had 0.308 to 0.385 ns of transition at the slow corner against the 0.30 ns limit.
+     - serious
+     - The first buffer ahead of a load 400 um or more from its net's driver stands halfway between them
+       and drives the far half of the wire (specification, clock section).
+     - attempt 19 at global route in the clock trials record (worst balance buffer input 0.244 ns), and
+       the check_clocks step of the release 1.4 build (worst tree pin 0.245 ns, no pin over the limit)
+   * - LS-12
+     - Found on the release 1.3 and 1.4 builds: the global route counted every TopMetal1 track, while a
+       wire of the minimum 1.64 um width with its 1.64 um spacing takes two of the 2.28 um tracks. It put
+       twice the nets that fit into the strap gaps where the pilot loop's nets cross tap bank 0, and the
+       detailed router shorted them to the bank's Metal4 supply pins: 53 and 30 iterations to a clean
+       route, and 57 and 14 shorts left by the ECO, cleared only by the electrical stage's route.
+     - serious
+     - The global route gives TopMetal1 half its tracks, less 10%.
+     - attempt 20 in the clock trials record (clean in 13 iterations on the release 1.4 placement); not
+       yet through a release run

@@ -443,11 +443,11 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - Run
    * - Flops on the chains
      - 7,112, 8 chains of 889 flops each, equal in length against 5%
-     - release 1.3 (runs/release_1.3.rst, commit 549770a), chain description
+     - release 1.4 (runs/release_1.4.rst, commit 383223d), chain description
    * - Lockup latches
      - 6, three from a rising to a falling tree and three between trees of one edge into or out of
        clk_adc and clk_spi. The three crossings from a falling to a rising tree take none.
-     - release 1.3, chain description
+     - release 1.4, chain description
    * - Shift clock
      - 25 MHz, 35.56 us for one chain load of 889 cycles
      -
@@ -464,7 +464,7 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - both pass in every chain: 889 cycles for 889 flops, 1,850 shift cycles; every flop at its loaded
        bit before the capture and every chain unloaded as its flops held them after it, 96 SRAM read
        registers unknown after the capture
-     - release 1.3, scan simulation run by hand on its final database
+     - release 1.4, scan-sim step of ``make signoff`` on its final database
 
 The test sequence is:
 
@@ -690,7 +690,7 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.3.rst, commit 549770a) ended with SIGNOFF OPEN, and its last line reads::
+The final run (runs/release_1.4.rst, commit 383223d) ended with SIGNOFF OPEN, and its last line reads::
 
    SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -698,7 +698,7 @@ Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS,
 antennas, parasitics, clock pin slew, port register skew, power and the functional IR drop pass in that
 run.
 The table gives every item that stayed open in it, as that run measured it, and the project's own clock
-check; each is under a row of signoff/pending.
+check, which passes; the open item is under a row of signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -709,9 +709,9 @@ check; each is under a row of signoff/pending.
    * - routing: top_layer
      - no signal net above TopMetal1
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
-   * - Clock insertion and skew (scripts/check_clocks.tcl)
-     - 3.5 ns and 0.6 ns
-     - in release 1.3 (runs/release_1.3.rst), insertion and skew pass in every mode at both corners (at most 3.154 ns from the pad input and 0.466 ns of skew at the slow corner); the clock-path transition is 0.385 ns against 0.30 ns on 4 balance buffer inputs at the slow corner. Release 1.2 had skew 0.851 ns on the rising edge of shift and capture
+   * - Clock insertion, skew and clock-path transition (scripts/check_clocks.tcl)
+     - 3.5 ns, 0.6 ns and 0.30 ns
+     - passes in release 1.4 (runs/release_1.4.rst) in every mode at both corners: at most 3.100 ns from the pad input and 0.471 ns of skew at the slow corner, and a clock-path transition of at most 0.257 ns against 0.30 ns. Release 1.3 had 0.385 ns on 4 balance buffer inputs, and release 1.2 skew of 0.851 ns on the rising edge of shift and capture
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that

@@ -356,3 +356,30 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean; no slew, capacitance or fanout miss
      - 955,868 (cell_area_um2 of the command)
      - release_1.3.rst
+   * - first balance buffer of a far load halfway to it, attempt 19
+     - global route, 8 threads
+     - -0.086
+     - -0.118
+     - +0.033 (fast)
+     - 0
+     - not routed
+     - 
+     - clock_trials.rst
+   * - release 1.4, make signoff without a stop (release 1.3 with the balance buffers of attempt 19)
+     - GDS, ECO, electrical stage and its last rounds, sign-off command, every script step
+     - +0.106
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss
+     - 956,029 (cell_area_um2 of the command)
+     - release_1.4.rst
+   * - global route with TopMetal1 at half its tracks, attempt 20, on the release 1.4 placement
+     - detailed route, 3 threads
+     - -0.425 (detailed route)
+     - -1.012
+     - -0.033 (fast)
+     - 0 (21 extra iterations)
+     - 0 router violations after 13 iterations
+     - 
+     - clock_trials.rst

@@ -9,24 +9,26 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.3 is commit 549770a (runs/release_1.3.rst), and it is **not signed off**.
-`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage with
-the clock structure, lockup latches, clock-path transition limit and hold repair of this release, and
-the sign-off command ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
-Setup, hold, slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power and IR drop pass.
-The project's clock check passes insertion and skew in every mode at both corners, for the first time,
-and fails only the clock-path transition limit of 0.30 ns, on 4 balance buffer inputs at the slow corner
-(worst 0.385 ns).
-Release 1.3 is the better build: release 1.2 missed skew on the rising edge of shift and capture (0.851
-ns) and, measured against the limit added since, the clock-path transition on 25 pins (worst 0.469 ns).
+Release 1.4 is commit 383223d (runs/release_1.4.rst), and it is **not signed off**.
+`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage and
+the sign-off command, which ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its
+'tool:' pending row (the 60 TopMetal2 bond pads).
+Setup (+0.106 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
+and IR drop pass, and so does every script step of `make signoff` after the sign-off command: the
+project's clock check (insertion, skew and clock-path transition in every mode at both corners), the
+BIST and scan simulations on the final netlist, the shift-workload IR drop, TopMetal2 spacing, hold
+buffers, utilization and the reset check.
+Release 1.4 is the better build: release 1.3 (commit 549770a, runs/release_1.3.rst) exceeded the 0.30 ns
+clock-path transition limit on 4 balance buffer inputs (0.385 ns), and release 1.2 missed skew on the
+rising edge of shift and capture (0.851 ns).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 ![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
 
 ## Targets and results
 
-Each figure names its run; "release run" is runs/release_1.3.rst (`make signoff` without a stop from an
-empty build folder at commit 549770a, 12 threads).
+Each figure names its run; "release run" is runs/release_1.4.rst (`make signoff` without a stop from an
+empty build folder at commit 383223d, 12 threads).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,23 +37,23 @@ empty build folder at commit 549770a, 12 threads).
 | Coverage, lines and branches | 90% | 94.8%, 92.0% | release run |
 | Mutants caught, all and control draws | 85% and 70% | 90% and 80% | release run, runs/mutants.rst |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | release run |
-| Setup, every mode, extracted | no negative slack | +0.082 ns (func and bist, slow), 0.018 ns under the 0.1 ns margin of the ECO | release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (every mode, fast), at the 0.1 ns margin of the electrical stage | release run |
-| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.154 ns (falling groups, shift and capture); 2.509 ns in func; clk_adc 1.947 ns | release run (check_clocks, by hand on its final database) |
-| Clock skew on one edge, slow corner | 0.6 ns | 0.466 ns (func), 0.256 ns (rising, shift), 0.352 ns (falling, shift), 0.134 ns (clk_adc) | release run (check_clocks) |
-| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.412 ns, skew at most 0.244 ns | release run (check_clocks) |
-| Clock pin slew, typical corner | 150 ps | at most 80.4 ps | release run |
-| Clock-path transition, every mode, slow and fast corners | 0.30 ns | **0.385 ns** at the slow corner, 4 pins over (balance buffer inputs on the top nets of G3 and G2); 0.268 ns at the fast corner | release run (check_clocks), runs/clock_trials.rst |
+| Setup, every mode, extracted | no negative slack | +0.106 ns (func and bist, slow), above the 0.1 ns margin of the ECO | release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func and bist, fast; shift and capture +0.101 ns), at the 0.1 ns margin of the electrical stage | release run |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.100 ns (falling groups, shift and capture); 2.483 ns in func; clk_adc 1.944 ns | release run (check_clocks step) |
+| Clock skew on one edge, slow corner | 0.6 ns | 0.471 ns (func), 0.258 ns (rising, shift), 0.328 ns (falling, shift), 0.136 ns (clk_adc) | release run (check_clocks step) |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.327 ns, skew at most 0.262 ns | release run (check_clocks step) |
+| Clock pin slew, typical corner | 150 ps | at most 78.8 ps | release run |
+| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.257 ns at the slow corner (adc_clk pad output; 0.245 ns at a tree pin), 0.165 ns at the fast corner, no pin over | release run (check_clocks step), runs/clock_trials.rst |
 | Slew, capacitance, fanout | no miss | none | release run |
 | Antenna | no violation | none | release run |
 | DRC | clean | clean (0 violations) | release run |
 | LVS | clean | 25 of 25 items | release run |
-| Hold buffers | under 8% of cell area | 1,015 cells, 1.74% | release run (check_hold_buffers, by hand) |
-| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 889 flops, 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain, and load, capture and unload, pass on the final netlist | release run (scan simulation, by hand), runs/lockup_latches.rst, runs/scan_capture.rst |
+| Hold buffers | under 8% of cell area | 1,009 cells, 1.72% | release run (check_hold_buffers step) |
+| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 889 flops, 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at 889 cycles, and load, capture and unload, pass on the final netlist | release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
 | BIST on the final netlist | every macro passes | 9 of 9 | release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
-| Static IR drop, functional workload | 1.6% | 0.293% (3.521 mV) | release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | VDD 0.131% (1.57 mV), VSS 0.119% (1.43 mV) at 42.3 mW | release run (check_ir_shift) |
+| Static IR drop, functional workload | 1.6% | 0.276% (3.318 mV) | release run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | VDD 0.127% (1.52 mV), VSS 0.117% (1.41 mV) at 42.3 mW | release run (check_ir_shift step) |
 | Functional power, typical corner | | 61.7 mW, 19.2 mW of it in the clock network | release run (signoff power) |
 
 ## What is closed and what is open
@@ -64,19 +66,23 @@ SPEF, LEF, Liberty at the slow, typical and fast corners, SDC per mode, chain de
 integration notes (doc/integration.rst).
 Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, antennas, the routing
 rules, clock pin slew, power and IR drop pass the sign-off in the release run, and the project's clock
-check passes insertion and skew in every mode at both corners.
+check passes insertion, skew and clock-path transition in every mode at both corners.
 
-Open, each in signoff/pending with its figure:
+Open, each in signoff/pending with its reason:
 
-- The clock-path transition limit of 0.30 ns is exceeded at the slow corner on 4 pins, at most
-  0.385 ns. All are inputs of balance buffers on the top nets of G3 and G2, which stand where the loads
-  that they delay stood and so see the transition of those long nets (runs/release_1.3.rst,
-  runs/clock_trials.rst, attempts 17 and 18).
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
-  scripts/check_ir_shift.tcl stands in.
+  scripts/check_ir_shift.tcl stands in. The routing check was run again on the release 1.3 database with
+  the same result, and its configuration still has one power workload.
 
-`signoff run signoff/demod_chip.toml --release` was not run on the release 1.3 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
+Known weakness: the detailed route and the ECO crowd the TopMetal1 strap gaps where the pilot loop's nets
+cross tap bank 0. Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts,
+which the electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a
+wire of the minimum width with its spacing takes two; on the placement of release 1.4 that routed clean
+in 13 iterations (runs/clock_trials.rst, attempt 20). That setting came after release 1.4 and has not
+been through a release run.
+
+`signoff run signoff/demod_chip.toml --release` was not run on the release 1.4 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
