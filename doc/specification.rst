@@ -838,7 +838,9 @@ lower only their capacitance.
 A default-width TopMetal1 wire with its spacing (1.64 um each) takes two of the 2.28 um routing tracks,
 so a gap of 33.8 um between two TopMetal1 straps, with 12 or 13 tracks, holds six or seven default-width
 nets or four under the trunk's rule.
-The routing stages count the clock nets that run north and south in each gap, by width, against that.
+The routing stages count the clock nets that run north and south in each gap, by width, against that,
+and the global route gives TopMetal1 half its tracks (less 10%), so that it puts no more nets, clock or
+signal, into a gap than fit (clock trials record, attempt 20).
 The clock nets below 400 um and the leaf nets, which end at flop and macro clock pins, use every layer.
 
 The tree's shape follows from its unit delays, measured at the slow corner on the extraction of the

@@ -14,7 +14,13 @@ set ::clock_root_nets [clock_roots]
 # west edge of the tap banks in Metal3 and Metal5, and at 50% that cut overflowed by 93 tracks. The
 # clock feeds into the macro strips, at twice the width and spacing, crowd the strips' west ends, so
 # Metal2, Metal4 and Metal5 keep 5% more than in the first sign-off.
-foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15} {
+# A TopMetal1 wire of the minimum 1.64 um width with its 1.64 um spacing takes two of the 2.28 um tracks,
+# so the router can use half of them, and 90% of that half is given to the global route. Counting every
+# track, the global route put twice the nets that fit into the strap gaps where the pilot loop's nets
+# cross tap bank 0, and the detailed router shorted them to the bank's Metal4 supply pins there: release
+# 1.4 took 30 iterations to a clean route and its ECO left 14 shorts, against 13 iterations with this
+# setting (clock trials record, attempt 20).
+foreach {layer adjustment} {Metal2 0.6 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.55} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

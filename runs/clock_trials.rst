@@ -503,3 +503,56 @@ The balance added 242 buffers as before, and with ``test_mode`` at 1 the adc bra
 spi branch one.
 The three strap gaps that the trunk shares with other clock nets are the same as in attempt 17.
 Attempt 19 was taken to the release 1.4 build.
+
+Attempt 20
+----------
+
+Attempt 20 looked at the routing rather than the clock: releases 1.3 and 1.4 both crowded the detailed
+router where the pilot loop's nets cross tap bank 0 (x 1,216 to 1,301 um, y 672 to 734 um).
+Release 1.4's route stood at 45 violations from its 15th iteration, all there: Metal4 shorts between
+signal nets and the bank's VDD and VSS pins, and TopMetal1 shorts and spacing between two signal nets on
+neighbouring tracks.
+Its guides take those nets over the bank on TopMetal1 and down to Metal4 in the gcell across the bank's
+south edge.
+A TopMetal1 wire of the minimum 1.64 um width with its 1.64 um spacing takes two of the 2.28 um tracks,
+but the global route counted every track (less the 15% adjustment), so it put about twice the nets that
+fit into those strap gaps, which LS-10 had found for the clock nets alone.
+Attempt 20 is attempt 19 with the TopMetal1 adjustment at 0.55 (half the tracks, less 10%), run from the
+clock tree database of release 1.4 through the global route and the detailed route at 3 threads, beside
+the release build.
+
+.. list-table:: Attempt 20 against release 1.4 (attempt 19)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Attempt 20
+   * - global route: extra iterations to remove overflow, overflow left
+     - none needed, 0
+     - 21, 0
+   * - strap gaps with more clock nets than fit, trunk gaps shared
+     - 3, 3
+     - 0, 1
+   * - setup, hold (fast) at global route
+     - -0.086, +0.033
+     - -0.031, +0.051
+   * - check_clocks at global route, slow: func skew, falling insertion and skew, rising skew
+     - 0.454, 3.161 and 0.255, 0.238
+     - 0.397, 3.207 and 0.176, 0.285
+   * - clock-path transition at global route, worst tree pin (slow)
+     - 0.244
+     - 0.294
+   * - detailed route: violations by iteration
+     - 22,337 ... 45 at the 15th, 0 at the 30th
+     - 22,652, 5,712, 5,247, 416, 157, 59, 55, 48, 48, 4, 3, 3, 0 at the 13th
+   * - detailed route: setup, hold (fast)
+     - -0.384, -0.009
+     - -0.425, -0.033
+
+The detailed route was clean in 13 iterations against 30, and at 3 threads it took 81 minutes with its
+extraction.
+Fewer clock nets share a strap gap, and the global route moved some upper clock wiring off TopMetal1,
+so the worst tree pin came to 0.294 ns at global route, 6 ps under the clock-path limit; on release 1.4
+the routed figure was 0.001 ns above its global route estimate at the worst tree pin.
+The setting is in the flow after release 1.4 and has not been through a release run; the ECO and
+electrical stages of attempt 20 were started and had not ended when this record was written.
