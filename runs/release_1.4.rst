@@ -79,7 +79,9 @@ tap bank 0 near x 1,260 to 1,300 um: the router went from 45 violations at its 1
 its 30th, and the ECO left 14 shorts to the Metal4 supply pins of tap banks 0 and 2, which the
 electrical stage's route cleared.
 The cause and its cure are in the clock trials record, attempt 20; the cure came after this release.
-The worst setup and hold path of each mode after the electrical stage is in runs/final_paths/.
+The worst setup and hold path of each mode after the electrical stage is in runs/final_paths/, and the
+pictures of the units and of the clock tree over them in runs/pictures/ were drawn from this build's
+final DEF by ``make unit-picture`` and ``make unit-picture CLOCK=1``.
 
 Clocks on the final layout
 --------------------------
