@@ -29,7 +29,7 @@ A clean clone of 383223d, a build folder that started empty, 12 threads, started
 and no change to the checkout.
 Stage times: synthesis to global route 1,366 s, detailed route 4,694 s, ECO 1,491 s, electrical stage
 1,351 s, finishing, GDS and views 349 s; layout 9,257 s in all.
-The sign-off command took 3,569 s, of which its DRC took 3,553 s and its LVS 2,081 s.
+The sign-off command took 3,569 s; its DRC ran for 3,553 s and its LVS for 2,081 s beside the other checks.
 The script steps took 115 s (BIST), 431 s (scan simulation), 353 s (shift IR drop), 79 s (clocks) and
 17 s (TopMetal2 spacing, hold buffers, utilization and the reset check).
 
