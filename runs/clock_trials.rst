@@ -554,5 +554,7 @@ extraction.
 Fewer clock nets share a strap gap, and the global route moved some upper clock wiring off TopMetal1,
 so the worst tree pin came to 0.294 ns at global route, 6 ps under the clock-path limit; on release 1.4
 the routed figure was 0.001 ns above its global route estimate at the worst tree pin.
-The setting is in the flow after release 1.4 and has not been through a release run; the ECO and
-electrical stages of attempt 20 were started and had not ended when this record was written.
+The ECO stage of attempt 20, at 4 threads, left no router violation (release 1.4: 14) and 1 antenna
+violation after its 2 rounds of repair, with setup at -0.040 ns and hold at +0.074 ns (fast) against
++0.016 and +0.079 ns on release 1.4.
+The setting is in the flow after release 1.4 and has not been through a release run.
