@@ -79,7 +79,7 @@ Known weakness: the detailed route and the ECO crowd the TopMetal1 strap gaps wh
 cross tap bank 0. Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts,
 which the electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a
 wire of the minimum width with its spacing takes two; on the placement of release 1.4 that routed clean
-in 13 iterations (runs/clock_trials.rst, attempt 20). That setting came after release 1.4 and has not
+in 13 iterations and its ECO left no router violation (runs/clock_trials.rst, attempt 20). That setting came after release 1.4 and has not
 been through a release run.
 
 `signoff run signoff/demod_chip.toml --release` was not run on the release 1.4 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
