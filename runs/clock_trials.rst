@@ -557,4 +557,8 @@ the routed figure was 0.001 ns above its global route estimate at the worst tree
 The ECO stage of attempt 20, at 4 threads, left no router violation (release 1.4: 14) and 1 antenna
 violation after its 2 rounds of repair, with setup at -0.040 ns and hold at +0.074 ns (fast) against
 +0.016 and +0.079 ns on release 1.4.
+Its electrical stage ended with no router or antenna violation and no slew, capacitance or fanout miss,
+with setup at +0.075 ns (release 1.4: +0.106) and hold at +0.012 ns (func, slow corner) ahead of the last
+rounds, which were repairing hold to the 0.1 ns margin when this record was written (their estimate:
++0.100 ns); the last rounds' routed result was not read.
 The setting is in the flow after release 1.4 and has not been through a release run.
