@@ -36,10 +36,15 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 
 # functional peak: both antennas, 16 codes, tap update and both loops running; the supplies are fed at
 # their pads' pins
+# The window is the data phase of the workload run, from one block (8,000 cycles) after the ADC reset is
+# released at 316,446 ns to the last symbol byte at 1,169,489 ns, so the SPI set-up ahead of it, with the
+# datapath in reset, is left out.
 [power]
 workload = "test=workload"
 mode = "func"
 corner = "typ_1p20V_25C"
+from_ns = 383113
+to_ns = 1169490
 
 # modes, with func first as the main mode
 [[mode]]
