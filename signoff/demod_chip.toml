@@ -164,3 +164,18 @@ reason = "Scan chains are stitched after placement. With scan_en low every flop 
 what = "latch"
 names = ["*lockup*"]
 reason = "Scan stitching puts a lockup latch (sg13g2_dllrq_1, transparent while the launching clock is low) at every crossing between clock trees in a chain except from a falling to a rising tree. From a rising to a falling tree it keeps a bit from shifting twice in one cycle, and between trees of one edge it gives half a cycle of hold margin against the skew between them."
+
+# functional power recovery, against trial 0 of the power recovery record (commit 6c6c2b6 built through the
+# electrical stage: 71.312 mW in the window, 51.115 mW of it in the core)
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - macro_power_mw - pad_power_mw"
+max = 43.44
+
+[[goal]]
+figure = "power_mw"
+max = 71.312
+
+[[goal]]
+figure = "cell_area_um2"
+max = 956029
