@@ -412,6 +412,7 @@ module demod_core #(
   rf_top u_rf (
     .clk                 (clk_g3),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .clk_spi             (clk_spi),
     .spi_rst_n           (spi_rst_n),
     .spi_cs_n            (spi_cs_n),
@@ -472,6 +473,7 @@ module demod_core #(
     .clk             (clk_g3),
     .core_rst_n      (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist_start      (bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),

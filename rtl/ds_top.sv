@@ -199,6 +199,7 @@ module ds_top (
   sram_256x48 u_buffer_0 (
     .clk             (clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (buffer_enable[0]),
     .write           (buffer_write[0]),
     .address         (buffer_address[0]),
@@ -217,6 +218,7 @@ module ds_top (
   sram_256x48 u_buffer_1 (
     .clk             (clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (buffer_enable[1]),
     .write           (buffer_write[1]),
     .address         (buffer_address[1]),

@@ -1,6 +1,7 @@
 module eq_combiner (
   input  logic             clk,
   input  logic             datapath_rst_n,
+  input  logic             scan_en,
   input  logic             result_valid_a,
   input  logic             result_valid_b,
   input  logic             result_lost,
@@ -27,6 +28,7 @@ module eq_combiner (
   logic [23:0]        rounded_q;
   logic [15:0]        saturated_i;
   logic [15:0]        saturated_q;
+  logic               output_clk;
 
   function automatic logic [28:0] pair_sum(input logic [27:0] first, input logic [27:0] second);
     return {first[27], first} + {second[27], second};
@@ -67,18 +69,30 @@ module eq_combiner (
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       rounded_valid <= 1'b0;
-      rounded_label <= '0;
-      rounded_skip <= 1'b0;
       rounded_i <= '0;
       rounded_q <= '0;
     end else begin
       rounded_valid <= pair_valid;
-      if (pair_valid) begin
-        rounded_label <= result_label;
-        rounded_skip <= result_skip;
-      end
       rounded_i <= 24'(total_i >>> 6);
       rounded_q <= 24'(total_q >>> 6);
+    end
+  end
+
+  // labels and chip output
+  crt_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (pair_valid | rounded_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      rounded_label <= '0;
+      rounded_skip <= 1'b0;
+    end else if (pair_valid) begin
+      rounded_label <= result_label;
+      rounded_skip <= result_skip;
     end
   end
 
@@ -89,18 +103,22 @@ module eq_combiner (
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       chip_valid <= 1'b0;
+    end else begin
+      chip_valid <= rounded_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
       chip_label <= '0;
       chip_skip <= 1'b0;
       chip_i <= '0;
       chip_q <= '0;
-    end else begin
-      chip_valid <= rounded_valid;
-      if (rounded_valid) begin
-        chip_label <= rounded_label;
-        chip_skip <= rounded_skip;
-        chip_i <= saturated_i;
-        chip_q <= saturated_q;
-      end
+    end else if (rounded_valid) begin
+      chip_label <= rounded_label;
+      chip_skip <= rounded_skip;
+      chip_i <= saturated_i;
+      chip_q <= saturated_q;
     end
   end
 

@@ -4,6 +4,7 @@ module eq_lane #(
 ) (
   input  logic                    clk,
   input  logic                    datapath_rst_n,
+  input  logic                    scan_en,
   input  logic [TAPS/2+1:0][19:0] window,
   input  logic [MUX_WIDTH-1:0]    mux_index,
   input  logic [11:0]             coef_i,
@@ -21,6 +22,7 @@ module eq_lane #(
   logic [22:0]                   product_q;
   logic [27:0]                   extended_i;
   logic [27:0]                   extended_q;
+  logic                          sum_clk;
 
   // delay line read
   always_comb begin
@@ -55,11 +57,18 @@ module eq_lane #(
   assign extended_i = {{5{product_i[22]}}, product_i};
   assign extended_q = {{5{product_q[22]}}, product_q};
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  crt_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (accumulate_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
-    end else if (accumulate_valid) begin
+    end else begin
       sum_i <= accumulate_first ? extended_i : sum_i + extended_i;
       sum_q <= accumulate_first ? extended_q : sum_q + extended_q;
     end

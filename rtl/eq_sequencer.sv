@@ -4,6 +4,7 @@ module eq_sequencer #(
 ) (
   input  logic                 clk,
   input  logic                 datapath_rst_n,
+  input  logic                 scan_en,
   input  logic                 sample_valid,
   input  logic                 sample_odd,
   input  logic [15:0]          sample_label,
@@ -54,6 +55,8 @@ module eq_sequencer #(
   logic [2:0]         offset_now;
   logic [2:0]         offset_next;
   logic signed [15:0] label_distance;
+  logic               chip_update;
+  logic               chip_clk;
 
   assign arrive = sample_valid & sample_odd;
 
@@ -116,7 +119,17 @@ module eq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  // queue and label clock
+  assign chip_update = sample_valid | (wait_valid[0] & ~sweep_busy) | issue_last;
+
+  crt_clock_gate u_chip_gate (
+    .clk       (clk),
+    .enable    (chip_update),
+    .scan_en   (scan_en),
+    .gated_clk (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       wait_valid <= '0;
       wait_label <= '0;
@@ -148,7 +161,7 @@ module eq_sequencer #(
   end
 
   // labels
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  always_ff @(posedge chip_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       sweep_skip <= 1'b0;
       sweep_lost <= 1'b0;

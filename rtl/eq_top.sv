@@ -107,6 +107,7 @@ module eq_top #(
   ) u_sequencer (
     .clk            (clk_a),
     .datapath_rst_n (datapath_rst_n),
+    .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_odd     (sample_odd),
     .sample_label   (sample_label),
@@ -195,6 +196,7 @@ module eq_top #(
   ) u_lane_0 (
     .clk              (clk_a),
     .datapath_rst_n   (datapath_rst_n),
+    .scan_en          (scan_en),
     .window           (line_a[HALF+1:0]),
     .mux_index        (mux_index_a),
     .coef_i           (bank_read_data[0][63:52]),
@@ -210,6 +212,7 @@ module eq_top #(
   ) u_lane_1 (
     .clk              (clk_a),
     .datapath_rst_n   (datapath_rst_n),
+    .scan_en          (scan_en),
     .window           (line_a[TAPS+1:HALF]),
     .mux_index        (mux_index_a),
     .coef_i           (bank_read_data[1][63:52]),
@@ -225,6 +228,7 @@ module eq_top #(
   ) u_lane_2 (
     .clk              (clk_b),
     .datapath_rst_n   (datapath_rst_n),
+    .scan_en          (scan_en),
     .window           (line_b[HALF+1:0]),
     .mux_index        (mux_index_b),
     .coef_i           (bank_read_data[2][63:52]),
@@ -240,6 +244,7 @@ module eq_top #(
   ) u_lane_3 (
     .clk              (clk_b),
     .datapath_rst_n   (datapath_rst_n),
+    .scan_en          (scan_en),
     .window           (line_b[TAPS+1:HALF]),
     .mux_index        (mux_index_b),
     .coef_i           (bank_read_data[3][63:52]),
@@ -253,6 +258,7 @@ module eq_top #(
   eq_combiner u_combiner (
     .clk            (clk_b),
     .datapath_rst_n (datapath_rst_n),
+    .scan_en        (scan_en),
     .result_valid_a (result_valid_a),
     .result_valid_b (result_valid_b),
     .result_lost    (result_lost),
@@ -273,6 +279,7 @@ module eq_top #(
   ) u_busy_counter (
     .clk            (clk_a),
     .datapath_rst_n (datapath_rst_n),
+    .scan_en        (scan_en),
     .increment      (accumulate_valid_a),
     .count          (perf_busy)
   );
@@ -282,6 +289,7 @@ module eq_top #(
   ) u_chip_counter (
     .clk            (clk_b),
     .datapath_rst_n (datapath_rst_n),
+    .scan_en        (scan_en),
     .increment      (chip_valid),
     .count          (perf_chips)
   );
@@ -336,6 +344,7 @@ module eq_top #(
     sram_64x64 u_bank (
       .clk             (bank_clock[k]),
       .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .enable          (bank_enable[k]),
       .write           (bank_write[k]),
       .address         (bank_address[k]),

@@ -1,6 +1,7 @@
 module fe_control (
   input  logic        clk,
   input  logic        datapath_rst_n,
+  input  logic        scan_en,
   output logic        running,
   input  logic        pair_valid,
   output logic        pair_consume,
@@ -64,6 +65,7 @@ module fe_control (
   logic        timing_apply;
   logic        last_derotate;
   logic        last_interpolate;
+  logic        decision_clk;
 
   // running flag
   always_ff @(posedge clk or negedge datapath_rst_n) begin
@@ -179,31 +181,49 @@ module fe_control (
     end
   end
 
-  // position and chip state
+  // position
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       lead <= 2'd3;
-      mu <= '0;
-      odd <= 1'b0;
-      label <= 16'hFFFF;
-      chip_drop <= 1'b0;
       coefficient_index <= '0;
-      info_odd <= 1'b0;
-      info_skip <= 1'b0;
     end else begin
       if (advance) begin
         lead <= lead - 2'd1;
       end else if (decide) begin
         lead <= lead_next;
       end
+      if (decide) begin
+        coefficient_index <= {1'b0, mu[15:10]};
+      end else if (state == INTERPOLATE) begin
+        coefficient_index <= 7'd64 - coefficient_index;
+      end
+    end
+  end
+
+  // chip state and held corrections
+  // The gate also opens while running is low. A reset held from power-up has no edge in a two-state
+  // simulation, so the label would otherwise keep zero instead of its reset value.
+  crt_clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (decide | carrier_valid | timing_valid | ~running),
+    .scan_en   (scan_en),
+    .gated_clk (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      mu <= '0;
+      odd <= 1'b0;
+      label <= 16'hFFFF;
+      chip_drop <= 1'b0;
+      info_odd <= 1'b0;
+      info_skip <= 1'b0;
+    end else begin
       if (timing_apply) begin
         mu <= position_sum[15:0];
       end
       if (decide) begin
         odd <= ~odd;
-        coefficient_index <= {1'b0, mu[15:10]};
-      end else if (state == INTERPOLATE) begin
-        coefficient_index <= 7'd64 - coefficient_index;
       end
       if (decide && !odd) begin
         chip_drop <= drop;
@@ -232,7 +252,7 @@ module fe_control (
   assign slip_pending = slip != 8'sd0;
 
   // held corrections
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  always_ff @(posedge decision_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       carrier_pending <= 1'b0;
       carrier_held_block <= '0;
@@ -248,7 +268,7 @@ module fe_control (
     end
   end
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  always_ff @(posedge decision_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       timing_pending <= 1'b0;
       timing_held_block <= '0;

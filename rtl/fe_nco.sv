@@ -2,6 +2,7 @@ module fe_nco (
   input  logic               clk,
   input  logic               core_rst_n,
   input  logic               datapath_rst_n,
+  input  logic               scan_en,
   input  logic               running,
   input  logic               nco_write,
   input  logic [23:0]        nco_write_value,
@@ -25,6 +26,7 @@ module fe_nco (
   logic [8:0]         table_sine;
   logic signed [9:0]  cosine_next;
   logic signed [9:0]  sine_next;
+  logic               step_clk;
 
   // frequency
   assign frequency_sum = {frequency[23], frequency} + {{9{frequency_step[15]}}, frequency_step};
@@ -37,8 +39,15 @@ module fe_nco (
     end
   end
 
+  crt_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (nco_write | ~running | advance | correct),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
   // the datapath reset reloads the written frequency, and a write wins over a loop step
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge step_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       written <= '0;
       frequency <= '0;
@@ -57,7 +66,7 @@ module fe_nco (
   // phase
   assign phase_increment = advance ? frequency : {{2{phase_step[21]}}, phase_step};
 
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
+  always_ff @(posedge step_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       phase <= '0;
     end else if (advance || correct) begin

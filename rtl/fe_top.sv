@@ -99,6 +99,7 @@ module fe_top (
   fe_control u_control (
     .clk                    (clk),
     .datapath_rst_n         (datapath_rst_n),
+    .scan_en                (scan_en),
     .running                (running),
     .pair_valid             (pair_valid),
     .pair_consume           (pair_consume),
@@ -133,6 +134,7 @@ module fe_top (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .datapath_rst_n  (datapath_rst_n),
+    .scan_en         (scan_en),
     .running         (running),
     .nco_write       (nco_write),
     .nco_write_value (nco_write_value),

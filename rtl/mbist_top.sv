@@ -4,6 +4,7 @@ module mbist_top (
   // verilator lint_off UNUSEDSIGNAL
   input  logic       test_mode,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic       scan_en,
   input  logic       bist_start,
   output logic       bist_busy,
   output logic [8:0] bist_done,
@@ -51,6 +52,7 @@ module mbist_top (
   logic       read_1;
   logic       expect_1;
   logic       check_3;
+  logic       bist_clk;
 
   // word count per macro, in bist_select order
   always_comb begin
@@ -144,7 +146,15 @@ module mbist_top (
 
   assign write_next = element_next == 3'd0 || operation_next;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // every register holds its value in idle, and the compare pipeline has drained by the end of finish
+  crt_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (bist_busy | bist_start),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       macro <= '0;
@@ -203,7 +213,7 @@ module mbist_top (
   end
 
   // compare two cycles after a read, error one cycle later
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge bist_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_1 <= 1'b0;
       expect_1 <= 1'b0;
@@ -220,7 +230,7 @@ module mbist_top (
   end
 
   // per macro flags
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge bist_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_done <= '0;
       bist_fail <= '0;

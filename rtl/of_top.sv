@@ -166,6 +166,7 @@ module of_top (
   sram_512x16 u_symbol_buffer (
     .clk             (clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (buffer_enable),
     .write           (buffer_write),
     .address         (buffer_address),

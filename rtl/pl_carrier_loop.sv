@@ -1,6 +1,7 @@
 module pl_carrier_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pilot_valid,
   input  logic [7:0]  pilot_block,
   input  logic [23:0] pilot_i,
@@ -17,11 +18,19 @@ module pl_carrier_loop (
   logic               shifting;
   logic [4:0]         shift_count;
   logic               last_shift;
+  logic               loop_clk;
 
   // the pilot is sent at 45 degrees, so e = P_q - P_i, shifted one bit a cycle and taken at each gain
   assign last_shift = shift_count == 5'd31;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  crt_clock_gate u_loop_gate (
+    .clk       (clk),
+    .enable    (pilot_valid | shifting | carrier_valid),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
       shifting <= 1'b0;
@@ -40,7 +49,7 @@ module pl_carrier_loop (
   end
 
   // saturated steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_phase_step <= '0;
       carrier_frequency_step <= '0;

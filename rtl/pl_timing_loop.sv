@@ -1,6 +1,7 @@
 module pl_timing_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pass_start,
   input  logic        pass_done,
   input  logic [7:0]  pass_block,
@@ -17,9 +18,17 @@ module pl_timing_loop (
   logic               output_pending;
   logic               shifting;
   logic [4:0]         shift_count;
+  logic               loop_clk;
+
+  crt_clock_gate u_loop_gate (
+    .clk       (clk),
+    .enable    (pass_start | pass_done | product_valid | output_pending | shifting | timing_valid),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
 
   // error accumulator, the late squares arrive negated
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
     end else if (pass_start) begin
@@ -32,7 +41,7 @@ module pl_timing_loop (
   end
 
   // squares still in the multiplier must land before the error is shifted
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_pending <= 1'b0;
       shifting <= 1'b0;
@@ -53,7 +62,7 @@ module pl_timing_loop (
   end
 
   // saturated step
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_valid <= 1'b0;
       timing_delta <= '0;

@@ -147,6 +147,7 @@ module pl_top #(
   sram_512x32 u_chip_buffer_a (
     .clk             (clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (buffer_enable),
     .write           (write_enable),
     .address         (buffer_address),
@@ -165,6 +166,7 @@ module pl_top #(
   sram_512x32 u_chip_buffer_b (
     .clk             (clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (buffer_enable),
     .write           (write_enable),
     .address         (buffer_address),
@@ -217,6 +219,7 @@ module pl_top #(
   pl_carrier_loop u_carrier (
     .clk                    (clk),
     .rst_n                  (datapath_rst_n),
+    .scan_en                (scan_en),
     .pilot_valid            (pilot_valid),
     .pilot_block            (pilot_block),
     .pilot_i                (pilot_i),
@@ -232,6 +235,7 @@ module pl_top #(
   pl_timing_loop u_timing (
     .clk              (clk),
     .rst_n            (datapath_rst_n),
+    .scan_en          (scan_en),
     .pass_start       (pass_start),
     .pass_done        (pass_done),
     .pass_block       (pass_block),
@@ -248,6 +252,7 @@ module pl_top #(
   pl_update_control u_control (
     .clk                  (clk),
     .rst_n                (datapath_rst_n),
+    .scan_en              (scan_en),
     .pass_start           (pass_start),
     .start_block          (block_number),
     .pass_block           (pass_block),
@@ -281,12 +286,14 @@ module pl_top #(
   pl_update_arithmetic u_arithmetic (
     .clk                     (clk),
     .rst_n                   (datapath_rst_n),
+    .scan_en                 (scan_en),
     .error_i                 (error_i),
     .error_q                 (error_q),
     .avg_shift               (avg_shift),
     .mu_shift                (mu_shift),
     .compute_request         (compute_request),
     .compute_accept          (compute_accept),
+    .update_read_valid       (update_read_valid),
     .engine_r_i              (engine_r_i),
     .engine_r_q              (engine_r_q),
     .engine_coefficient_i    (engine_coefficient_i),

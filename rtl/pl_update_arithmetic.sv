@@ -1,12 +1,14 @@
 module pl_update_arithmetic (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [15:0]      error_i,
   input  logic [15:0]      error_q,
   input  logic [3:0]       avg_shift,
   input  logic [3:0]       mu_shift,
   input  logic [1:0]       compute_request,
   output logic [1:0]       compute_accept,
+  input  logic [3:0]       update_read_valid,
   input  logic [1:0][15:0] engine_r_i,
   input  logic [1:0][15:0] engine_r_q,
   input  logic [1:0][15:0] engine_coefficient_i,
@@ -32,6 +34,9 @@ module pl_update_arithmetic (
   logic [1:0][15:0]   staged_coefficient_q;
   logic [1:0][15:0]   staged_gradient_i;
   logic [1:0][15:0]   staged_gradient_q;
+  logic               words_loaded;
+  logic               staged_clk;
+  logic               job_clk;
 
   logic               job_active;
   logic               job_timing;
@@ -80,7 +85,24 @@ module pl_update_arithmetic (
   // engine words
   // The engines sit on either side of the east macro stack, so their words are registered here before any
   // logic. An engine holds them from its compute request until its results return, so this adds no cycle.
+  // An engine word changes only after an update read return or a result load, so the copy is clocked only
+  // in the cycle that follows one.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_loaded <= 1'b0;
+    end else begin
+      words_loaded <= |update_read_valid | |result_load_i | |result_load_q;
+    end
+  end
+
+  crt_clock_gate u_staged_gate (
+    .clk       (clk),
+    .enable    (words_loaded),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_r_i <= '0;
       staged_r_q <= '0;
@@ -161,8 +183,16 @@ module pl_update_arithmetic (
     end
   end
 
-  pl_multiplier u_multiplier (
+  // multiplier and gradient sum clock
+  crt_clock_gate u_job_gate (
     .clk       (clk),
+    .enable    (job_active | (|tag_valid) | sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  pl_multiplier u_multiplier (
+    .clk       (job_clk),
     .rst_n     (rst_n),
     .start     (issue),
     .operand_a (operand_a),
@@ -190,7 +220,7 @@ module pl_update_arithmetic (
   assign timing_idle = !(job_active && job_timing) && (tag_valid & tag_timing) == 4'b0000;
 
   // gradient sums, with the 2^15 of round_16 added to the first product
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       gradient_sum <= '0;
       sum_valid <= 1'b0;

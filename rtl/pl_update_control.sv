@@ -1,6 +1,7 @@
 module pl_update_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pass_start,
   input  logic [7:0]  start_block,
   input  logic [7:0]  pass_block,
@@ -56,12 +57,20 @@ module pl_update_control (
   logic [7:0]         wanted_block;
   logic signed [15:0] deadline_distance;
   logic               deadline_reached;
+  logic               error_clk;
 
   // pilot error
   assign error_i_wide = 17'($signed(pilot_target)) - 17'($signed(pilot_scaled_i));
   assign error_q_wide = 17'($signed(pilot_target)) - 17'($signed(pilot_scaled_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  crt_clock_gate u_error_gate (
+    .clk       (clk),
+    .enable    (pilot_valid | pass_start | (modulo_count != 4'd0) | wanted_valid),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_i <= '0;
       error_q <= '0;
@@ -80,7 +89,7 @@ module pl_update_control (
   assign partial = {remainder, dividend[7]};
   assign next_remainder = partial >= {1'b0, divisor} ? 5'(partial - {1'b0, divisor}) : partial[4:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividend <= '0;
       remainder <= '0;

@@ -1,6 +1,7 @@
 module rf_top (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         clk_spi,
   input  logic         spi_rst_n,
   input  logic         spi_cs_n,
@@ -111,6 +112,8 @@ module rf_top (
   logic        read_done;
   logic [6:0]  read_address_core;
   logic [15:0] read_value;
+  logic        access_clk;
+  logic        config_clk;
 
   logic        write_ctrl;
   logic        write_status;
@@ -183,38 +186,50 @@ module rf_top (
   assign write_trigger = write_request_sync != write_seen;
   assign read_trigger = read_request_sync != read_seen;
 
-  // the held address and data settled before the synchronized toggle changed, so they are taken without a second synchronizer
+  // request toggles
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_seen <= 1'b0;
       write_strobe <= 1'b0;
-      write_address_core <= '0;
-      write_data_core <= '0;
       read_seen <= 1'b0;
       read_stage <= 1'b0;
       read_done <= 1'b0;
+    end else begin
+      write_seen <= write_request_sync;
+      write_strobe <= write_trigger;
+      read_seen <= read_request_sync;
+      read_stage <= read_trigger;
+      read_done <= read_stage;
+    end
+  end
+
+  // request address, data and read word
+  crt_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (write_trigger | read_trigger | read_stage | read_done | ~datapath_running),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  // the held address and data settled before the synchronized toggle changed, so they are taken without a second synchronizer
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_address_core <= '0;
+      write_data_core <= '0;
       read_address_core <= '0;
       read_word <= '0;
       read_acknowledge <= 1'b0;
     end else begin
-      write_seen <= write_request_sync;
-      write_strobe <= write_trigger;
       if (write_trigger) begin
         write_address_core <= write_address;
         write_data_core <= write_data;
       end
-
-      read_seen <= read_request_sync;
-      read_stage <= read_trigger;
       if (read_trigger) begin
         read_address_core <= read_address;
       end
-
-      read_done <= read_stage;
       if (read_stage) begin
         read_word <= read_value;
       end
-
       if (read_done) begin
         read_acknowledge <= read_seen;
       end
@@ -243,8 +258,18 @@ module rf_top (
   assign write_bist_ctrl = write_strobe && write_address_core == ADDRESS_BIST_CTRL;
   assign write_code_entry = write_strobe && write_address_core[6:4] == 3'b010;
 
+  // register writes and tap commands
+  // The gate also opens while the datapath is in reset. A reset held from power-up has no edge in a
+  // two-state simulation, so the registers whose reset value is not zero would otherwise keep zero.
+  crt_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (write_strobe | tap_pending | ~datapath_running),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
   // control registers
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctrl_datapath_reset <= 1'b1;
       ctrl_adc_reset <= 1'b1;
@@ -341,7 +366,7 @@ module rf_top (
 
     assign entry_write = write_code_entry && write_address_core[3:0] == entry;
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge config_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         entry_enable <= 1'b0;
         entry_log2_sf <= '0;
@@ -370,12 +395,18 @@ module rf_top (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tap_request <= 1'b0;
+    end else begin
+      tap_request <= tap_issue;
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tap_pending <= 1'b0;
       tap_write <= 1'b0;
       tap_bank <= '0;
       tap_index <= '0;
     end else begin
-      tap_request <= tap_issue;
       if (tap_issue) begin
         tap_pending <= 1'b1;
         tap_write <= write_data_core[15];
@@ -388,7 +419,7 @@ module rf_top (
   end
 
   // a returning tap read overrides a staging write in the same cycle, since the command was issued first
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tap_coef_i <= '0;
       tap_coef_q <= '0;
@@ -451,7 +482,7 @@ module rf_top (
   };
 
   // upper half of the lane 0 busy count, taken with the lower half
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       perf_busy_high <= '0;
     end else begin

@@ -1,6 +1,7 @@
 module sram_256x48 (
   input  logic              clk,
   input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              enable,
   input  logic              write,
   input  logic [7:0]        address,
@@ -23,6 +24,7 @@ module sram_256x48 (
   logic              bist_read;
   logic [47:0]       macro_dout;
   logic              read_pending;
+  logic              read_clk;
 
   // test mode keeps every enable low, so a scan pattern cannot switch A_BIST_EN under an access
   assign macro_enable = enable & ~test_mode;
@@ -56,10 +58,15 @@ module sram_256x48 (
     read_pending <= (macro_enable & macro_read) | (bist_macro_enable & bist_read);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout;
-    end
+  crt_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_dout;
   end
 
   // background compare

@@ -31,11 +31,11 @@ build() {
   shift 2
   verilator --binary --timing -j 2 --build-jobs 2 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+FUNCTIONAL "$@" \
     --top-module tb_mbist -Mdir "$OUT/$name" -I"$OUT" -o tb_mbist \
-    "$core" \
+    "$core" "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
     "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
     "$ROOT/rtl/sram_64x64.sv" "$ROOT/rtl/sram_512x32.sv" "$ROOT/rtl/sram_256x48.sv" "$ROOT/rtl/sram_512x16.sv" \
-    "$ROOT/rtl/mbist_top.sv" "$ROOT/tests/unit/mbist/tb_mbist.sv" > "$OUT/$name.log" 2>&1 || { cat "$OUT/$name.log"; exit 1; }
+    "$ROOT/rtl/crt_clock_gate.sv" "$ROOT/rtl/mbist_top.sv" "$ROOT/tests/unit/mbist/tb_mbist.sv" > "$OUT/$name.log" 2>&1 || { cat "$OUT/$name.log"; exit 1; }
 }
 
 build clean "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

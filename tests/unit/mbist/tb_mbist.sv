@@ -11,7 +11,7 @@ module tb_mbist;
 `endif
 
   logic clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic bist_start = 1'b0;
   logic       bist_busy;
   logic [8:0] bist_done;
@@ -47,6 +47,7 @@ module tb_mbist;
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .bist_start      (bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
@@ -65,6 +66,7 @@ module tb_mbist;
     sram_64x64 u_tap_bank (
       .clk             (clk),
       .test_mode       (1'b0),
+      .scan_en         (1'b0),
       .enable          (1'b0),
       .write           (1'b0),
       .address         (6'd0),
@@ -85,6 +87,7 @@ module tb_mbist;
     sram_512x32 u_input_buffer (
       .clk             (clk),
       .test_mode       (1'b0),
+      .scan_en         (1'b0),
       .enable          (1'b0),
       .write           (1'b0),
       .address         (9'd0),
@@ -105,6 +108,7 @@ module tb_mbist;
     sram_256x48 u_despread_buffer (
       .clk             (clk),
       .test_mode       (1'b0),
+      .scan_en         (1'b0),
       .enable          (1'b0),
       .write           (1'b0),
       .address         (8'd0),
@@ -124,6 +128,7 @@ module tb_mbist;
   sram_512x16 u_symbol_buffer (
     .clk             (clk),
     .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .enable          (1'b0),
     .write           (1'b0),
     .address         (9'd0),
@@ -186,6 +191,12 @@ module tb_mbist;
       select_previous <= bist_select;
       enable_previous <= bist_enable;
     end
+  end
+
+  // the reset falls just after time zero, so that registers behind the clock gate leave their random start
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
   end
 
   initial begin

@@ -127,6 +127,7 @@ module tb_rf;
   rf_top dut (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (1'b0),
     .clk_spi             (spi_sclk),
     .spi_rst_n           (rst_n),
     .spi_cs_n            (spi_cs_n),
