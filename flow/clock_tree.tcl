@@ -217,9 +217,14 @@ proc report_gated_arrivals {file_name} {
 }
 
 # balance by branches
-# An early branch gets buffers ahead of it, each about 0.1 ns at the slow corner, until its latest sink
-# comes up to the latest of its siblings.
+# An early branch gets buffers ahead of it until its latest sink comes up to the latest of its siblings.
+# A buffer ahead of a branch drives one input over a short wire, so it is an sg13g2_buf_4 of about
+# 0.12 ns at the slow corner, which draws a quarter of the internal power of a buf_16. The first one
+# ahead of a far load drives half its wire and stays a buf_16. A buffer behind a group's top net drives
+# the whole net and is a buf_16 of about 0.1 ns.
 set branch_delay 0.1
+set ahead_cell sg13g2_buf_4
+set ahead_delay 0.12
 
 # the first net below a clock root that fans out, past the trunk and balance buffers
 proc group_top_net {root} {
@@ -279,7 +284,7 @@ proc align_branches {net prefix} {
   set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
   set added 0
   dict for {iterm range} $ranges {
-    set count [expr {int(($latest - [lindex $range 1]) / $::branch_delay)}]
+    set count [expr {int(($latest - [lindex $range 1]) / $::ahead_delay)}]
     for {set index 0} {$index < $count} {incr index} {
       if {$index == 0} {
         buffer_ahead $iterm $prefix [halfway_location $net $iterm]
@@ -325,11 +330,13 @@ proc align_tree {net prefix} {
 proc buffer_ahead {iterm prefix {location ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set cell sg13g2_buf_16
   if {$location eq ""} {
     lassign [[$iterm getInst] getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set cell $::ahead_cell
   }
-  set inserted [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [sta_pin $iterm]] \
+  set inserted [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
     -location $location -buffer_name $prefix -net_name ${prefix}_net]
   set inst [$block findInst [get_full_name $inserted]]
   [[$inst findITerm X] getNet] setSigType CLOCK

@@ -233,7 +233,7 @@ foreach {name root} [lrange $::clock_root_nets 8 end] {
   set group_sinks [lindex [clock_network [dict get $::clock_root_nets $group]] 1]
   set group_latest [tcl::mathfunc::max {*}[sink_arrivals $group_sinks max]]
   set mux_latest [tcl::mathfunc::max {*}[sink_arrivals [lindex [clock_network $root] 1] max]]
-  set count [expr {int(($group_latest - $mux_latest) / $::branch_delay)}]
+  set count [expr {int(($group_latest - $mux_latest) / $::ahead_delay)}]
   puts [format "clock balance: %s latest %.3f ns against %s %.3f ns in the test modes, %d buffers ahead of the mux" \
     $name $mux_latest $group $group_latest [expr {max(0, $count)}]]
   for {set index 0} {$index < $count} {incr index} {
