@@ -403,3 +403,107 @@ balanced against the other clk_adc sinks in func and against G0 in the test mode
      - The global route gives TopMetal1 half its tracks, less 10%.
      - attempt 20 in the clock trials record (clean in 13 iterations on the release 1.4 placement); not
        yet through a release run
+
+Release 1.5 plan
+----------------
+
+The plan to recover functional power on the released design was written from release 1.4.
+A first reading checked it against the requirements, the release 1.4 record, the clock and power sections
+of the specification, the sign-off configuration and the sign-off command's description of its power
+check (PR-1 to PR-4).
+The clock gating change that the power breakdown then called for was read before it was built, with the
+specification's changed sections and the gate plan, by working through a newly gated register at and
+after each reset, shift and capture with ``scan_en``, the enable path at the slow corner and the balance
+of a group whose gated share grows (GC-1 to GC-4). GC-5 was found when the change was first simulated.
+The other cases passed: every enable covers every load of its registers in the RTL, including the clears
+inside resets, each register keeps its asynchronous reset, the gates follow their enables in capture
+and are held open in shift, the read registers of the SRAM wrappers have a known clock from the second
+cycle of the chip reset, and a gate copy of 9 to 64 registers joins its group's tree at the height of
+its subtree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - The power check had no window, so it averaged the whole workload run, of which about 316 of
+       1,170 us is SPI register set-up with the datapath in reset and the clock running. A saving at the
+       functional peak showed at about 73% of its size, a gate that closes only in that reset lowered the
+       figure with no saving in operation, and the functional IR drop was judged below the peak that the
+       requirements name.
+     - serious
+     - The power window is the data phase, from 383,113 to 1,169,490 ns of the workload run, and every
+       figure and goal of the work is taken in it.
+     - the power and ir checks with the window on release 1.4 and trial 0 (power recovery record)
+   * - PR-2
+     - The power check weights an SRAM's energy states by the separate duty of each enable pin. After the
+       workload's tap writes the tap port's write request stays high, so a change that drove the write
+       enable only with the chip enable would move the figure by about 4.4 mW for about 0.7 mW of real
+       saving. No tap bank or input buffer read is unused, so unused reads had nothing to save.
+     - serious
+     - The goal is core power, the total less macro and pad power. No macro pin is changed, and the
+       specification's SRAM estimate is corrected to 32 taps and the read energy.
+     - core power goal in the sign-off configuration; SRAM section of the power recovery record
+   * - PR-3
+     - The power check needs detailed routes and the final netlist, and a placed design has no clock
+       tree, so trials judged at placement would mix the method's error with the change's effect.
+     - serious
+     - One trial estimate, written down once, judged as a difference from trial 0 on the same estimate,
+       with clock changes judged at global route, and kept changes confirmed on a routed build with the
+       power check.
+     - trial table of the power recovery record
+   * - PR-4
+     - Every trial is built from a main that includes the TopMetal1 capacity change made after release
+       1.4, while savings were to be counted from release 1.4, so any shift that the change makes would be
+       credited to the first change tried.
+     - minor
+     - The main branch as it stood was built first as trial 0, and savings are counted from it.
+     - trial 0 in the power recovery record
+   * - GC-1
+     - The draft specification text described all 24 proposed gates, while five of them (the correlation
+       pass, the symbol port packet, the transform sequence, the formatter counters and the tap port) are
+       left out, and it said that every group that loads under a condition is gated.
+     - minor
+     - The specification names the gated groups as built and those that stay ungated.
+     - specification, clock structure section
+   * - GC-2
+     - The unit benches of the register file and the memory BIST compile neither the clock gate wrapper nor
+       the cell models, and connect no ``scan_en``, so the gates in ``rf_top``, ``mbist_top`` and the SRAM
+       wrappers stop their builds (MODMISSING).
+     - minor
+     - Both benches compile the wrapper and the cell models and tie ``scan_en`` low.
+     - ``make unit-tests``
+   * - GC-3
+     - A gate stands four stage equivalents above the leaf pins (the gate's two and the buf_16 beside it
+       above a leaf), not two, so it leads the flops that launch its enable by about 0.55 ns rather than
+       0.4 ns. The enable budget is then 6.3 to 6.8 ns at the slow corner.
+     - minor
+     - The specification gives the lead as about 0.55 ns. The longest enables (about 10 levels and up to
+       2 mm of wire) still fit.
+     - clock gating checks of the sign-off timing at the slow corner
+   * - GC-4
+     - The term ``!datapath_running`` in the enable of the register file's access gate covers only the
+       clear of PERF_BUSY_HI in a datapath reset. No bench run reads PERF_BUSY_HI alone after a datapath
+       reset, and the count never reaches 2^16 in a run, so a mutant that drops the term survives.
+     - minor
+     - None in the RTL: the term is the only thing that clears PERF_BUSY_HI in a datapath reset, so it
+       stays, and the testbench is locked. The mutant draw on the changed RTL did not draw it.
+     - mutants of ``signoff run --only lock,design,bench,coverage,mutants`` on the changed RTL (90% and
+       80%, as release 1.4)
+   * - GC-5
+     - Found when the change was first simulated: the testbench holds ``rst_n`` low from time zero, so an
+       asynchronous reset has no falling edge and a register takes its reset value only at a clock edge
+       during the reset. Behind a gate that stays closed in reset, the register file's control fields
+       (CTRL.DP_RESET is 1 and the pilot target 0x3e8 after reset) and the front end's label (0xffff) kept
+       their start values, and the workload run failed 5,621 checks.
+     - serious
+     - The enables of the register file's control gate and of the front end's decision gate also hold the
+       gate open while the datapath is not running (specification, clock structure section). The
+       registers still load only under their own conditions.
+     - the locked testbench on the changed RTL (17 of 17) and on the netlists (gatesim), and a trace of
+       every gated register group on the old and new RTL, identical in all 12 runs

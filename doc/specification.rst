@@ -652,6 +652,7 @@ never switch A_BIST_EN while an enable is high.
 This holds for all nine macros and for every access, functional or BIST.
 The macro then neither reads nor writes, so its words keep their contents, and the wrapper's read register
 keeps its value, since it loads only after an enabled read.
+The read register is clocked through a clock gate that the registered read opens.
 A_WEN, A_REN, the addresses and the data follow the logic, which has no effect while the enables are low,
 and the BIST compare in the wrapper keeps running on the held read register.
 Since ``test_mode`` changes only while ``rst_n`` is low (Hassaleh-DEMOD integration notes, Test access),
@@ -894,15 +895,76 @@ The gate keeps the first part, and each further part gets a copy of the gate at 
 same enable and ``scan_en``.
 A gate and its subtree join the group tree at the level that matches the height of the subtree, so
 gated and ungated sinks of a group pass the same number of stage equivalents.
+
+A register group that loads only under a condition is clocked through a gate whose enable is that
+condition, or a wider one built from registers, so a gated register loads in exactly the cycles in
+which it loaded before and keeps its value otherwise.
+The latch of an sg13g2_slgcp_1 is transparent while its clock is low and holds from the rising edge, so
+an enable is timed to the next rising edge at its gate.
+A gate stands four stage equivalents above the leaf pins (its own two and the buf_16 beside it above a
+leaf), so it leads the flops that launch its enable by about 0.55 ns, and an enable has 6.3 to 6.8 ns at
+the slow corner.
+The enables of the register file's control gate and of the front end's decision gate also hold the gate
+open while the datapath is not running, because a simulation that holds ``rst_n`` low from time zero
+gives a register its reset value only at a clock edge.
+
+Gates cover the ADC capture registers, the FIFO read pair, the front end's datapath stages, the delay
+lines, the scrambling code generator, start search and code table, the descrambler, the transform's
+operands, results and pilot, the chip writer, the correlator, the update engines' words and the
+formatter's rounding pipeline.
+Release 1.5 adds the gates below, from the power breakdown of release 1.4 (power recovery record).
+
+.. list-table:: Gated register groups added in release 1.5
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - Front end
+     - held loop corrections, position labels; NCO frequency and phase
+     - a decision, a loop result or the datapath reset; a sample advance, a correction, a frequency write
+       or the datapath reset
+   * - Equalizer
+     - lane accumulators; busy and chip counters; chip queue and labels of the sequencer; combiner output
+     - accumulate; count; a sample, a start or the last tap; a pair or rounded word
+   * - Pilot loops
+     - staged engine words; multiplier and gradient sum; carrier loop; timing loop; pilot error and block
+       modulo
+     - an update read or result load in the cycle before; a job or product in flight; a pilot or shift; a
+       pass start, end, product or shift; a pilot, a pass start or a division step
+   * - Register file
+     - control fields, code table, tap staging; SPI request words, read word and PERF_BUSY_HI
+     - a register write, a pending tap command or the datapath reset; a request, a read stage or the
+       datapath reset
+   * - Memory BIST
+     - every register
+     - a running or starting BIST
+   * - SRAM wrappers
+     - read register
+     - the registered read
+
+Registers that load in every cycle stay ungated: the pipeline stages of the lanes and the combiner, the
+front end datapath's products, the correlation terms, the lane control pipes and the arithmetic's tags.
+So do a few event-driven groups whose gate would save little: the correlation pass sequence, the
+transform sequence, the symbol port's packet registers, the formatter's symbol counters, the tap port,
+the NCO's cosine and sine and the register file's sticky status bits.
+The synchronizers, the symbol port's output registers, the clk_spi registers and the clk_adc registers
+other than the capture stay ungated, since those two domains draw 0.03 mW in all.
+
 The four trees are brought to the same height by buffers at the trunk end, since func and bist clock
 all four groups on one edge.
 The global route stage then times the clock nets on their routes, which the placement estimate reads
 0.25 to 0.5 ns fast on the upper levels, and balances the branches.
-An early branch gets sg13g2_buf_16 buffers ahead of it, each about 0.1 ns at the slow corner, until its
-latest sink comes up to the latest of its siblings, first below each top buffer of a group, then between
-the top buffers and then between the groups at their trunk ends.
+An early branch gets buffers ahead of it until its latest sink comes up to the latest of its siblings,
+first below each top buffer of a group, then between the top buffers and then between the groups at their
+trunk ends.
+A buffer ahead of a branch drives one input over a short wire, so it is an sg13g2_buf_4 of about 0.12 ns
+at the slow corner, which draws about 5 uW at 120 MHz against 21 uW for a buf_16 (power recovery record,
+trial 1).
+A buffer behind a group's top net drives the whole net and is a buf_16 of about 0.1 ns.
 The first buffer ahead of a load that stands 400 um or more from its net's driver goes halfway between
-the two, so that the net above carries half the wire to that load and the buffer drives the other half.
+the two, so that the net above carries half the wire to that load and the buffer, a buf_16, drives the
+other half.
 At the load's own cell it left the whole wire on the net above, and on the top nets of G2 and G3, whose
 loads stand up to 1,000 um from the trunk end, its input reached 0.385 ns against the clock-path
 transition limit below on the release 1.3 layout (clock trials record, attempt 19).
@@ -1347,29 +1409,57 @@ The static solve is linear in current, so the target is 1.6% at the workload's o
 The two workloads are the functional peak (both antennas, 16 codes, tap update running), with activity
 from the sustained workload run of the testbench, and shift, with activity from the scan shift
 simulation.
+The functional power is counted in the data phase of the workload run, from one block (8,000 cycles)
+after the ADC reset is released at 316,446 ns to the last symbol byte at 1,169,489 ns: 383,113 to
+1,169,490 ns, or 786,377 ns (``workload_ns``).
+The register set-up ahead of it holds the datapath in reset with the clock running, and is left out.
 The chip is flat, so the whole of the drop belongs to one level.
 
-.. list-table:: Power estimates
+.. list-table:: Power estimates at 32 taps
    :header-rows: 1
 
    * - Consumer
-     - Functional peak (mW)
-   * - Tap banks, 4 x 57 uW/MHz at 120 MHz, read in 77% of cycles
-     - 21
-   * - Input chip buffers during the correlation pass and update
-     - about 11
-   * - Despreading buffers
-     - 4
-   * - Clock pins that no clock gate covers
-     - about 12
-   * - Clock tree and multipliers
-     - the rest, about 22
+     - Estimate (mW)
+     - Trial 0 (mW)
+   * - Tap banks, 4 x 39.1 pJ a read at 120 MHz, read in 16 of every 31.25 cycles
+     - 9.6
+     - 8.99
+   * - Input chip buffers, 36.0 pJ a read, 4,096 pass reads and 256 writes a block each
+     - about 4.7
+     - 2.63
+   * - Despreading buffers, 37.8 pJ an access, 4,096 transform accesses, 256 fills and up to 257 reads a
+       block
+     - about 2.8
+     - 3.17
+   * - Symbol buffer
+     - under 0.1
+     - 0.01
+   * - Pads
+     -
+     - 5.39
+   * - Clock pins that no clock gate covers, about 6.4 uW a flop with its leaf net
+     - about 24 for 3,750 flops before release 1.5, about 11 for 1,680 after it
+     - 20.20
+   * - Clock tree and balance buffers
+     - 
+     - 19.23
+   * - Other logic, flow and hold buffers, gates and gated flops
+     -
+     - 11.69
    * - Total
-     - 70
+     - 
+     - 71.31
 
-These figures are estimates from the macro datasheet figures and the cell counts.
-Shift is estimated at 10 to 15 mW, since every clock gate is open at 25 MHz.
-At 1.2 V the functional peak draws about 58 mA, about 10 mA for each VDD pad.
+The estimates take the read energy of the typical Liberty of each macro and the access counts of the
+Memories section.
+The sign-off's power check weights a macro's energy states by the separate duty of each enable pin, so its
+macro figures are not the product of access counts and energies, and the input chip buffers read 2.63 mW
+against an estimate of about 4.7 mW.
+Trial 0 is the build of the power recovery record against which release 1.5 is measured, in the window
+above.
+Shift is estimated at 10 to 15 mW, since every clock gate is open at 25 MHz; the shift simulation of
+release 1.4 drew 42.3 mW.
+At 1.2 V the functional peak of trial 0 draws about 59 mA, about 10 mA for each VDD pad.
 The grid is sized from these estimates, and sign-off measures the drop from the activity of both runs.
 
 Budgets
