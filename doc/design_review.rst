@@ -505,5 +505,5 @@ its subtree.
      - The enables of the register file's control gate and of the front end's decision gate also hold the
        gate open while the datapath is not running (specification, clock structure section). The
        registers still load only under their own conditions.
-     - the locked testbench on the changed RTL (17 of 17) and on the netlists (gatesim), and a trace of
-       every gated register group on the old and new RTL, identical in all 12 runs
+     - the locked testbench on the changed RTL (17 of 17), and a trace of every gated register group on
+       the old and new RTL, identical in all 12 runs; on the netlists, the release build's gatesim
