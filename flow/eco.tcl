@@ -21,6 +21,48 @@ if {$repair eq "off"} {
 
 set masters [record_masters]
 
+# drivers of slow nets on the paths under a setup margin get a buffer beside them for all their loads
+# The kit's nand3_1, nand4_1 and a221oi_1 have no larger size, and one of them driving a long wire takes
+# 1.5 to 2.5 ns of transition at the slow corner, which the setup repair neither sizes nor buffers. The
+# worst func path of trial 0 passed three such nets.
+proc buffer_slow_drivers {bar margin prefix} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers {}
+  foreach mode $::timing_modes {
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin -scenes [sta::find_scene ${mode}_slow]]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $bar} {
+          dict set drivers [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {pin_name flag} $drivers {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  return $count
+}
+
 # clock pins whose slew at the slow corner is over the bar get a buffer beside them
 # The sign-off's clock pin slew limit is 150 ps at the typical corner. On the first ECO's layout the
 # flow's slow-corner extraction read 0.466 ns on a capture register's clock pin where the sign-off read
@@ -88,6 +130,8 @@ repair_design -max_wire_length 800
 set design_buffers [widen_repair_buffers $masters]
 puts "eco: $design_buffers buffers of the design repair set to sg13g2_buf_4"
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+set slow_drivers [buffer_slow_drivers 0.8 $setup_margin slow_driver_buffer]
+puts "eco: $slow_drivers drivers of slow nets on paths under the setup margin got a buffer beside them"
 # Setup is repaired to 0.1 ns, since later extractions read tens of ps apart and release 1.1 met only +0.008 ns.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
