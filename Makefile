@@ -103,6 +103,7 @@ clean-flow:
 include scripts/checks.mk
 include scripts/bist.mk
 include scripts/picture.mk
+include scripts/power.mk
 -include flow/backend.mk
 
 # function and model
