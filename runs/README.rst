@@ -383,3 +383,40 @@ The records below give the cause, the fix and the figures.
      - 0 router violations after 13 iterations
      - 
      - clock_trials.rst
+   * - power recovery trial 0: main before the work (TopMetal1 at half its tracks), from the release 1.4
+       clock tree
+     - electrical stage and finishing, 12 threads; power and ir checks in the data window
+     - +0.075
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router violations after 13 iterations and after the ECO
+     - 
+     - power_recovery.rst
+   * - power recovery trial 1: buf_4 balance buffers, on trial 0's clock tree
+     - global route, 4 threads, power estimate
+     - -0.133
+     - -0.150
+     - +0.050 (fast)
+     - 0
+     - not routed
+     - 
+     - power_recovery.rst
+   * - power recovery trial 3: clock gates on 2,080 register bits with trial 1, from synthesis
+     - electrical stage and finishing, 12 threads; power, ir, placement and check_clocks on the final layout
+     - +0.085
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router violations after 8 iterations and after the ECO
+     - 947,819 (cell_area_um2 of the command)
+     - power_recovery.rst
+   * - power recovery trial 4: slow drivers buffered in the ECO, on trial 0's route
+     - ECO, 4 threads
+     - +0.118
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0 router violations
+     - 
+     - power_recovery.rst

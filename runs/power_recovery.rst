@@ -175,3 +175,185 @@ leaf clock net about 1.2 uW more, while a flop behind a closed gate draws 0.2 to
 A balance buffer (sg13g2_buf_16, fanout 1) draws about 21 uW, of which 17.5 uW is its own internal
 power at 120 MHz.
 These two lines are 25.5 of the 51.1 mW of core power and are where the trials start.
+
+Trial estimate
+--------------
+
+The power check needs detailed routes and the final netlist, so each trial is judged by an estimate of
+its own, ``scripts/power_estimate.py`` (``make power-estimate``), and by its difference from the same
+estimate on trial 0.
+The estimate writes the netlist of a stage database, runs the locked testbench's workload on it in
+Verilator with cell models written from the typical Liberty and no delays, and keeps the activity of the
+window as SAIF.
+OpenROAD then reads the database, the typical Liberty and the func constraints, estimates parasitics
+from the global route's guides, reads the SAIF and reports power at the typical corner.
+The run must end with BENCH PASS and annotate at least 95% of the pins.
+Glitches are not counted, as in the power check.
+
+On trial 0 the estimate reads 72.414 mW at global route against 71.312 mW from the power check on the
+final layout, and 72.136 mW on the global route of release 1.4 against 71.046 mW.
+A build takes about 21 minutes and the rest about 3.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Expected, written before the build
+     - Estimate at global route (mW)
+     - Clocks at global route, slow corner
+     - Kept
+   * - 0
+     - none (main as it stood)
+     - 
+     - 72.414
+     - func skew 0.397 ns, worst tree pin 0.294 ns
+     - baseline
+   * - 1a
+     - leaf buffers sg13g2_buf_4 in place of buf_8, and balance buffers ahead of a branch buf_4 in place
+       of buf_16
+     - about 2.4 mW from 477 ungated leaves and about 3.7 mW from 245 balance buffers
+     - not run
+     - func skew 0.541 ns (aim 0.50), 593 balance buffers
+     - no
+   * - 1
+     - balance buffers ahead of a branch buf_4, the first one ahead of a far load a buf_16
+     - about 3.7 mW
+     - 68.797 (-3.617)
+     - func skew 0.388 ns, worst tree pin 0.227 ns, 36 buf_16 and 154 buf_4 for 249 buf_16
+     - yes
+   * - 2
+     - ``repair_timing -recover_power 100`` in the ECO after the setup repair, on trial 0's route
+     - under 1 mW from the 9.4 mW of flow buffers and other logic
+     - not run
+     - ECO estimate: setup TNS -16.67 ns for -0.142 ns, 117 slew misses for 31
+     - no, stopped before its route
+   * - 3
+     - clock gates on the registers that load only under a condition (specification, clock structure
+       section), with trial 1
+     - about 10.6 mW from about 2,070 flops behind new gates, with trial 1's 3.7 mW
+     - 55.807 (-16.607)
+     - func skew 0.456 ns, shift rising skew 0.557 ns (aim 0.50), insertion 3.427 ns (aim 3.45)
+     - yes
+   * - 4
+     - a buffer beside each driver over 0.8 ns of transition on a path under the setup margin, in the
+       ECO, on trial 0's route
+     - setup from -0.040 ns to the 0.1 ns margin after the ECO
+     - not run (13 buffers)
+     - ECO: setup +0.118 ns, hold +0.079 ns (fast), no router or antenna violation
+     - yes
+   * - 5
+     - balance buffers ahead of a branch to the nearest whole buffer rather than truncated, on trial 3's
+       clock tree
+     - within-group skew of G2 from 0.37 ns towards 0.25 ns
+     - not run
+     - func skew 0.597 ns, insertion 3.533 ns (over 3.5), 352 balance buffers
+     - no
+
+Trial 1a.
+A buf_4 leaf is more sensitive to its cluster's wire than a buf_8, so the leaves spread further apart and
+the global route balanced them with 593 buffers.
+Func skew reached 0.541 ns against the 0.50 ns aim at global route, and setup -0.177 ns against
+-0.031 ns, so the leaves stay buf_8.
+
+Trial 1.
+A balance buffer drives one input over a short wire, and a buf_16 draws 17.5 uW of internal power at
+120 MHz there against 4.3 uW for a buf_4, while its 17 fF input loads the buffer ahead of it.
+The estimate fell by 3.617 mW, 3.433 mW of it in the balance buffers (5.375 to 1.942 mW) and 0.176 mW in
+the tree buffers that drove them.
+Setup at global route read -0.133 ns against -0.031 ns, which the ECO repairs.
+Confirmed on a routed build: see trial 3.
+
+Trial 2.
+``repair_timing -recover_power 100 -setup_margin 0.1`` resized 2,169 cells of trial 0's routed layout.
+On the ECO's own estimate the worst setup stayed at -0.142 ns but the total went from -0.142 to
+-16.67 ns, with 117 slew misses against 31, so it sized paths down past the margin in the modes loaded
+together.
+The stage was stopped before its route, and no power was measured.
+
+Trial 3.
+The breakdown of trial 0 gives 20.2 mW to 3,869 flops whose clock no gate covers, 3,747 of them on the
+core clock.
+The registers of each group that loads only under a condition were found in the RTL, and the duty of
+each enable in the window was counted in a run of the locked testbench with a bound monitor, which also
+flagged any change of a register while its enable was low, in all 12 bench runs.
+Rows with a saving of 0.05 to 2.4 mW each were built, 2,080 register bits behind 27 gate instances in 16
+modules (50 gate copies after the clock tree stage's cut into parts of 64), and
+five rows worth 0.82 mW in all were left out (specification, clock structure section).
+The estimate fell by 16.607 mW against trial 0: the ungated flops from 20.224 to 9.514 mW, the clock
+tree buffers from 14.540 to 10.216 mW and the balance buffers from 5.375 to 2.112 mW, while the gated
+flops rose from 2.022 to 4.385 mW and the gates from 0.177 to 0.315 mW.
+Core power on the estimate is 35.63 mW against 52.24 mW for trial 0, or 68%.
+G2 is now six levels tall, so the other groups get a balance buffer at their trunk ends, and insertion
+rose by about 0.2 ns.
+Setup at global route read -0.059 ns and hold -0.011 ns (fast).
+The layout went on through the detailed route (8 iterations, 1,615 s, setup -0.221 ns) to the ECO with
+trial 4 and the electrical stage, and ``signoff run --only power,ir``, ``--only placement`` and
+``make check-clocks`` ran on its final database.
+
+.. list-table:: Trial 3 on its routed layout, against trial 0
+   :header-rows: 1
+
+   * - Figure
+     - Trial 0
+     - Trial 3
+   * - ``power_mw`` in the window
+     - 71.312
+     - 55.008
+   * - core power (goal at most 43.44)
+     - 51.115
+     - 34.807 (68.1%)
+   * - clock, sequential, combinational (mW)
+     - 19.434, 22.208, 9.473
+     - 12.083, 14.055, 8.668
+   * - ungated flops, gated flops (mW)
+     - 20.200, 2.008
+     - 9.481, 4.573
+   * - clock tree buffers, balance buffers (mW)
+     - 13.933, 5.295
+     - 9.694, 2.048
+   * - ``ir_drop_pct``
+     - 0.309
+     - 0.231
+   * - cell area (goal at most 956,029 um2)
+     - 
+     - 947,819 um2
+   * - setup after the ECO, after the electrical stage
+     - -0.040, +0.075 ns
+     - +0.082, +0.085 ns
+   * - hold after the electrical stage
+     - +0.100 ns
+     - +0.100 ns
+   * - check_clocks, slow corner
+     - not run on the final layout
+     - insertion at most 3.306 ns, skew at most 0.577 ns, clock-path transition 0.525 ns (fails)
+
+The power figures confirm the estimate: 16.304 mW less on the routed layout against 16.607 mW less at
+global route.
+Two figures miss, so trial 3 is not released.
+The input of G0's trunk end has 0.525 ns of transition at the slow corner against the 0.30 ns limit
+(0.968 ns at global route, where ``make check-clocks-gr`` fails on it as well).
+G0's trunk runs from the northwest corner to the group's centre, and its north-south run takes a
+TopMetal1 gap between two straps.
+The new gate copies add long clock nets that the global route also keeps on Metal5 and TopMetal1, and
+the strap gap report counts three gaps with more clock nets than fit, one of them holding the trunk and
+nine default-width clock nets where six fit, so the trunk left TopMetal1.
+Func setup ends at +0.085 ns, under the 0.1 ns margin, on a path from the arithmetic's job slot to its
+multiplier, whose gated capture clock arrives 0.475 ns before the ungated launch clock; the same path
+passes a nand2_1 and an a22oi_1 with 1.2 to 1.3 ns of transition.
+
+Trial 4.
+The worst func path of trial 0 after the electrical stage (+0.075 ns) runs from the BIST's expected word
+to tap bank 0's error flop through a nand4_1, an a221oi_1 and a nand4_1 that drive long wires with 1.0
+to 2.5 ns of transition, and the kit has no larger size of those cells.
+The ECO's setup repair left them, so 13 drivers over 0.8 ns on paths under the margin got an
+sg13g2_buf_8 beside them ahead of it.
+Setup after the ECO rose from -0.040 to +0.118 ns, with no router violation and no antenna violation.
+
+Trial 5.
+Rounding the number of buffers to the nearest added up to half a buffer of delay at each level, and the
+latest sink of each net is what the level above balances to, so the overshoot grew towards the top:
+352 balance buffers for 260, func skew 0.597 ns and insertion 3.533 ns.

@@ -23,6 +23,20 @@ clock-path transition limit on 4 balance buffer inputs (0.385 ns), and release 1
 rising edge of shift and capture (0.851 ns).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
+Release 1.5, which recovers functional power at the same function, clock and outline, has no release
+build yet (runs/power_recovery.rst).
+The power check now counts the data phase of the workload run (383,113 to 1,169,490 ns), where trial 0,
+the main branch before the work, reads 71.31 mW, 51.12 mW of it in the core.
+The goals are core power at most 43.44 mW (85% of trial 0), total power at most 71.31 mW and cell area at
+most 956,029 um2.
+Trial 3 adds clock gates on 2,080 register bits that load only under a condition and makes the clock
+balance buffers sg13g2_buf_4. Built through the electrical stage, it reads 55.01 mW with 34.81 mW in the
+core and 947,819 um2 of cells, so it meets all three goals.
+It is not released, because two of its figures miss: the input of G0's trunk end reached 0.525 ns of
+transition at the slow corner against the 0.30 ns clock-path limit, since three TopMetal1 strap gaps
+carried more clock nets than fit once the new gate copies added long clock nets, and func setup ended at
++0.085 ns, under the 0.1 ns margin.
+
 ![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
 
 ## Targets and results
@@ -54,7 +68,9 @@ empty build folder at commit 383223d, 12 threads).
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
 | Static IR drop, functional workload | 1.6% | 0.276% (3.318 mV) | release run (signoff ir) |
 | Static IR drop, shift workload | 1.6% | VDD 0.127% (1.52 mV), VSS 0.117% (1.41 mV) at 42.3 mW | release run (check_ir_shift step) |
-| Functional power, typical corner | | 61.7 mW, 19.2 mW of it in the clock network | release run (signoff power) |
+| Functional power, typical corner | | 61.7 mW, 19.2 mW of it in the clock network | release run (signoff power, whole workload run) |
+| Functional power in the data window | at most 71.31 mW (goal, trial 0) | 71.05 mW (release 1.4); 55.01 mW (trial 3, not released) | `signoff run --only power,ir` with the window, runs/power_recovery.rst |
+| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 50.85 mW (release 1.4); 34.81 mW (trial 3, not released) | as above |
 
 ## What is closed and what is open
 
@@ -80,7 +96,8 @@ cross tap bank 0. Release 1.4 needed 30 router iterations to a clean route and i
 which the electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a
 wire of the minimum width with its spacing takes two; on the placement of release 1.4 that routed clean
 in 13 iterations and its ECO left no router violation (runs/clock_trials.rst, attempt 20). That setting came after release 1.4 and has not
-been through a release run.
+been through a release run. Trial 0 of the power recovery took it through the electrical stage at 12
+threads: 13 iterations, no router violation after the ECO, setup +0.075 ns (release 1.4: +0.106 ns).
 
 `signoff run signoff/demod_chip.toml --release` was not run on the release 1.4 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
@@ -98,6 +115,8 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `make ci` | the test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks and their self-tests, the scan shift simulation with its load, capture and unload case, the four-state reset check and utilization; ends with `N passed, N failed` |
 | `make ci-flow` | synthesis, floorplan with the pad ring, macros, scan swap, power grid, global placement, scan stitching, detailed placement, the flow and floorplan checks, `signoff run --early` |
 | `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
+| `make power-estimate POWER_DB=...` | the trial power estimate: the workload's data window on the netlist of a stage database, in Verilator, and report_power at the typical corner with global-route parasitics (or `POWER_SPEF`); `make power-estimate-selftest` shows its bad inputs failing |
+| `python3 scripts/power_breakdown.py TSV NETLIST` | power of a per-instance table (the power check's or the estimate's) by class and unit, with clock pins traced to their gates; `--selftest` |
 | `make gds views` | the back end to the GDS (clock tree, global and detailed route, the ECO and its electrical round, finishing) with seal ring and fill, and the hand-off views (netlist, netlist with supply pins, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
 | `make signoff` | rebuilds every result to the GDS with the route and ECO timing gates off, the BIST simulation and chain description included, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
