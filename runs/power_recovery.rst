@@ -252,6 +252,18 @@ Trials
      - not run
      - func skew 0.597 ns, insertion 3.533 ns (over 3.5), 352 balance buffers
      - no
+   * - 6
+     - a second balance pass on the routes of the first, on trial 3's clock tree
+     - the rest of the within-group skew of G2 (0.37 ns)
+     - not run
+     - no buffer added: every branch was within one buffer of its latest sibling
+     - no
+   * - 7
+     - trial 4's slow-driver buffers again in the electrical stage, on trial 3's ECO
+     - trial 3's func setup from +0.085 ns to the 0.1 ns margin
+     - not run
+     - 2 buffers; setup +0.074 ns on the same lane 2 multiplier path
+     - no
 
 Trial 1a.
 A buf_4 leaf is more sensitive to its cluster's wire than a buf_8, so the leaves spread further apart and
@@ -341,9 +353,11 @@ TopMetal1 gap between two straps.
 The new gate copies add long clock nets that the global route also keeps on Metal5 and TopMetal1, and
 the strap gap report counts three gaps with more clock nets than fit, one of them holding the trunk and
 nine default-width clock nets where six fit, so the trunk left TopMetal1.
-Func setup ends at +0.085 ns, under the 0.1 ns margin, on a path from the arithmetic's job slot to its
-multiplier, whose gated capture clock arrives 0.475 ns before the ungated launch clock; the same path
-passes a nand2_1 and an a22oi_1 with 1.2 to 1.3 ns of transition.
+Func setup ends at +0.085 ns, under the 0.1 ns margin, on a path from lane 2's sample register into its
+multiplier, whose capture clock arrives 0.317 ns before its launch clock.
+After the ECO the worst path (+0.082 ns) ran from the arithmetic's job slot to its multiplier, whose
+gated capture clock arrived 0.475 ns before the ungated launch clock, through a nand2_1 and an a22oi_1
+with 1.2 to 1.3 ns of transition.
 
 Trial 4.
 The worst func path of trial 0 after the electrical stage (+0.075 ns) runs from the BIST's expected word
@@ -357,3 +371,29 @@ Trial 5.
 Rounding the number of buffers to the nearest added up to half a buffer of delay at each level, and the
 latest sink of each net is what the level above balances to, so the overshoot grew towards the top:
 352 balance buffers for 260, func skew 0.597 ns and insertion 3.533 ns.
+
+Trial 6.
+The second pass, timed on the routes of the first, added no buffer, since every branch was already
+within one buffer of its latest sibling.
+G2's spread of 0.37 ns therefore builds up over its six levels, each within a buffer, and a balance by
+branch cannot take it out.
+
+Trial 7.
+The slow-driver step in the electrical stage buffered two drivers, and the worst path, from lane 2's
+sample register into its multiplier, ended at +0.074 ns against +0.085 ns without it, so setup under the
+margin is not a matter of slow nets on trial 3.
+Both of trial 3's paths under the margin have their capture clock 0.3 to 0.5 ns before their launch
+clock, which is the within-group spread of trial 6.
+
+Next steps
+----------
+
+Trial 3 meets the three power goals and is the change to release, once its two misses are mended and
+confirmed at global route and on a routed layout:
+
+- keep G0's trunk on TopMetal1 in its strap gap, by keeping the other long clock nets out of the trunk
+  gaps or by routing the trunk nets ahead of them, with the strap gap report at zero gaps over;
+- bring the within-group spread of G2 back to about 0.25 ns, as before the buf_4 balance buffers (trial
+  0), which also takes the func setup paths of trials 3 and 7 back over the 0.1 ns margin.
+
+Then ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout gives release 1.5.
