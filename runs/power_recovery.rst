@@ -353,6 +353,9 @@ TopMetal1 gap between two straps.
 The new gate copies add long clock nets that the global route also keeps on Metal5 and TopMetal1, and
 the strap gap report counts three gaps with more clock nets than fit, one of them holding the trunk and
 nine default-width clock nets where six fit, so the trunk left TopMetal1.
+In the global route's guides G0's trunk runs east on Metal5 along the north edge to that gap at 687 to
+721 um and then zigzags south on Metal4 for about 300 um, where on trial 1 it ran south on TopMetal1 in
+the gap at 359 to 381 um, which on trial 3 another trunk took.
 Func setup ends at +0.085 ns, under the 0.1 ns margin, on a path from lane 2's sample register into its
 multiplier, whose capture clock arrives 0.317 ns before its launch clock.
 After the ECO the worst path (+0.082 ns) ran from the arithmetic's job slot to its multiplier, whose
@@ -391,8 +394,8 @@ Next steps
 Trial 3 meets the three power goals and is the change to release, once its two misses are mended and
 confirmed at global route and on a routed layout:
 
-- keep G0's trunk on TopMetal1 in its strap gap, by keeping the other long clock nets out of the trunk
-  gaps or by routing the trunk nets ahead of them, with the strap gap report at zero gaps over;
+- keep G0's trunk on TopMetal1 in a strap gap of its own, by giving each trunk its gap and keeping the
+  other long clock nets out of the trunk gaps, with the strap gap report at zero gaps over;
 - bring the within-group spread of G2 back to about 0.25 ns, as before the buf_4 balance buffers (trial
   0), which also takes the func setup paths of trials 3 and 7 back over the 0.1 ns margin.
 
