@@ -90,6 +90,11 @@ Open, each in signoff/pending with its reason:
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
   scripts/check_ir_shift.tcl stands in. The routing check was run again on the release 1.3 database with
   the same result, and its configuration still has one power workload.
+- check_clocks, on the layout of the current main (trial 3 of the power recovery, not a release): the
+  input of G0's trunk end has 0.525 ns of clock-path transition at the slow corner against 0.30 ns, since
+  the trunk left TopMetal1 for Metal4 in a strap gap that holds more clock nets than fit. Insertion and
+  skew pass. Func setup on the same layout is +0.085 ns, under the 0.1 ns margin of the ECO, though the
+  sign-off's own bar is 0. Both are to be mended before release 1.5 (runs/power_recovery.rst, next steps).
 
 Known weakness: the detailed route and the ECO crowd the TopMetal1 strap gaps where the pilot loop's nets
 cross tap bank 0. Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts,
