@@ -264,6 +264,13 @@ Trials
      - not run
      - 2 buffers; setup +0.074 ns on the same lane 2 multiplier path
      - no
+   * - 8
+     - the trunks routed again with the upper clock nets taken off, before those go back, on trial 3's
+       clock tree
+     - G0's trunk back on TopMetal1, its end input under 0.30 ns
+     - not run
+     - G0's trunk end input 0.618 ns (trial 3: 0.968 ns), still off TopMetal1; three gaps over
+     - no
 
 Trial 1a.
 A buf_4 leaf is more sensitive to its cluster's wire than a buf_8, so the leaves spread further apart and
@@ -388,14 +395,23 @@ margin is not a matter of slow nets on trial 3.
 Both of trial 3's paths under the margin have their capture clock 0.3 to 0.5 ns before their launch
 clock, which is the within-group spread of trial 6.
 
+Trial 8.
+With the upper clock nets off, the rerouted G0 trunk still took no TopMetal1 guide and ran on Metal4
+and Metal5, so the gaps' other nets are not the whole cause: the trunk's rule at twice the width and
+spacing may not fit the TopMetal1 capacity that the global route now gives (half the tracks, less 10%)
+in the gaps on its way, while on trial 1 it fitted the west gap.
+Its end input fell from 0.968 to 0.618 ns at global route, still over the limit, so the change was not
+kept.
+
 Next steps
 ----------
 
 Trial 3 meets the three power goals and is the change to release, once its two misses are mended and
 confirmed at global route and on a routed layout:
 
-- keep G0's trunk on TopMetal1 in a strap gap of its own, by giving each trunk its gap and keeping the
-  other long clock nets out of the trunk gaps, with the strap gap report at zero gaps over;
+- keep G0's trunk on TopMetal1 in a strap gap of its own, by giving each trunk its gap with room for its
+  rule in the global route's TopMetal1 capacity, and keeping the other long clock nets out of the trunk
+  gaps, with the strap gap report at zero gaps over (trials 3 and 8);
 - bring the within-group spread of G2 back to about 0.25 ns, as before the buf_4 balance buffers (trial
   0), which also takes the func setup paths of trials 3 and 7 back over the 0.1 ns margin.
 
