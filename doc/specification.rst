@@ -804,8 +804,9 @@ The wrapper holds one inverter and four 2:1 muxes, one for each group, so the fo
 cells in func and bist.
 While ``test_mode`` is 1 the muxes of G1 and G3 select the inverted clock.
 
-A trunk with a non-default rule (twice the width at twice the spacing on Metal2 to TopMetal1) carries
-each branch from the wrapper to the centre of its group's sinks, where the group tree starts.
+A trunk with a non-default rule (twice the width at twice the spacing on Metal2 to Metal5, default
+width and spacing on TopMetal1) carries each branch from the wrapper to the centre of its group's sinks,
+where the group tree starts.
 Each branch has an sg13g2_buf_16 beside its mux, which drives the trunk, and one at the trunk end, which
 drives the group tree.
 The TopMetal1 power straps cross the whole core from north to south, so the trunk uses TopMetal1 for its
@@ -838,7 +839,14 @@ They keep the default width, since the extraction holds one width for each layer
 lower only their capacitance.
 A default-width TopMetal1 wire with its spacing (1.64 um each) takes two of the 2.28 um routing tracks,
 so a gap of 33.8 um between two TopMetal1 straps, with 12 or 13 tracks, holds six or seven default-width
-nets or four under the trunk's rule.
+nets, trunks included.
+The trunk's rule keeps TopMetal1 at default width and spacing: there the wire has a thirtieth of
+Metal5's resistance either way, while twice the width and spacing takes three tracks, more than the
+global route leaves a gcell column of TopMetal1 once half its tracks are held back for the spacing.
+Under that rule G0's trunk found no TopMetal1 column on its way on trial 3 of the power recovery, ran
+south on Metal4 and Metal5, and reached 0.525 ns of transition at its end on the routed layout.
+The global route therefore routes the trunks again first, with the upper clock nets taken off, and puts
+the upper nets back after them, so that each trunk takes its gap before those nets fill it.
 The routing stages count the clock nets that run north and south in each gap, by width, against that,
 and the global route gives TopMetal1 half its tracks (less 10%), so that it puts no more nets, clock or
 signal, into a gap than fit (clock trials record, attempt 20).
@@ -956,8 +964,14 @@ all four groups on one edge.
 The global route stage then times the clock nets on their routes, which the placement estimate reads
 0.25 to 0.5 ns fast on the upper levels, and balances the branches.
 An early branch gets buffers ahead of it until its latest sink comes up to the latest of its siblings,
-first below each top buffer of a group, then between the top buffers and then between the groups at their
-trunk ends.
+first below each top buffer of a group and then between the top buffers.
+That leaves each branch up to a buffer early against its siblings at every level, and over the six
+levels that G2 has with its clock gates those shortfalls added up to a spread of 0.43 ns within the
+group at global route (power recovery record, trial 10).
+Each tree is therefore lifted from the top down as well: on a full timing, every branch whose latest sink
+is a buffer or more before the tree's latest sink gets buffers ahead of it at the highest level where it
+is early, so that every sink ends within about a buffer of the tree's latest, which does not move.
+The groups are then balanced at their trunk ends, on a full timing after those buffers.
 A buffer ahead of a branch drives one input over a short wire, so it is an sg13g2_buf_4 of about 0.12 ns
 at the slow corner, which draws about 5 uW at 120 MHz against 21 uW for a buf_16 (power recovery record,
 trial 1).
@@ -1010,7 +1024,8 @@ The other clock cells sit beside the logic that they clock, so that no test bran
      - Function
    * - ADC clock mux
      - ``crt_adc_clock``
-     - near the south edge, 70% of the core width from the west, beside the capture flops
+     - in the first rows of the core east of the input chip buffers (55% of the core width from the
+       west), the nearest free rows to the adc_clk pad, which lies under those buffers on the south edge
      - inverts ``adc_clk`` for the falling-edge capture, and selects the branch of G0 while
        ``test_mode`` is 1
    * - SPI clock mux
@@ -1104,8 +1119,11 @@ the input transitions that the clock network carries).
 Between the table points the pad reaches 0.25 ns at about 50 fF and the gate at 37 fF.
 A clock gate therefore drives at most 37 fF, which is the input of the sg13g2_buf_16 beside it (16 fF)
 and up to about 100 um of Metal5.
-Each clock pad drives its wrapper alone, and the adc_clk pad, the farthest from its wrapper, gives
+Each clock pad drives its wrapper alone, and the adc_clk pad, the farthest from its wrapper, gave
 0.249 ns on the release 1.2 layout (clock-path transition limit record).
+With the wrapper at 70% of the core width its net took about 430 um of wire, and the pad reached
+0.299 ns on the routed layout of trial 3 of the power recovery, so the wrapper now stands in the nearest
+free rows to the pad, about 150 um of wire away.
 A pin at 0.30 ns has twice the transition that its net was sized for, so the limit finds a tree net
 that has outgrown its driver, while the pads and gates stay clear of it by the margin above.
 

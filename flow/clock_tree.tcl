@@ -297,6 +297,70 @@ proc align_branches {net prefix} {
   return $added
 }
 
+# latest sink arrival below each tree cell of a net, from one timing of the whole tree
+proc branch_latest {net latest_name} {
+  upvar 1 $latest_name latest
+  set net_latest {}
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    set pin [sta_pin $iterm]
+    if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
+      set arrivals [sink_arrivals [list $iterm] max]
+      if {[llength $arrivals] == 1} {
+        lappend net_latest [lindex $arrivals 0]
+      }
+      continue
+    }
+    if {![is_tree_cell $inst]} {
+      continue
+    }
+    set below [output_net $inst]
+    if {$below eq "NULL" || [is_root_net $below]} {
+      continue
+    }
+    set cell_latest [branch_latest $below latest]
+    if {$cell_latest ne ""} {
+      dict set latest [$inst getName] $cell_latest
+      lappend net_latest $cell_latest
+    }
+  }
+  return [expr {[llength $net_latest] > 0 ? [tcl::mathfunc::max {*}$net_latest] : ""}]
+}
+
+# every branch up to its group's latest sink, from the top down
+# The balance by branches brings each branch's latest sink within one buffer of its siblings' latest,
+# from the leaves up, so a branch can stand up to a buffer early at every level, and over the six levels
+# of G2 those shortfalls added up: G2's sinks spread over 0.43 ns at global route on the layout of the
+# power recovery's trial 10, against 0.25 ns with five levels on trial 0, and the func setup paths of
+# trial 3 under the 0.1 ns margin had their capture clocks 0.3 to 0.5 ns early. From the top down, every
+# branch whose latest sink is a buffer or more before the group's latest sink gets buffers ahead of it,
+# at the highest level where it is early, so that each sink of the group ends within about a buffer of
+# the group's latest, which stays where it was.
+# The arrivals are read once, on a full timing before any buffer of this step, and each buffer counts as
+# the ahead delay for every sink below it. Read again between the insertions, the arrivals below an
+# inserted buffer were not those of a full timing, and a first try of this step put 2,398 buffers into G0.
+proc lift_tree {net prefix target latest {shift 0.0}} {
+  set added 0
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {![dict exists $latest [$inst getName]]} {
+      continue
+    }
+    set below [output_net $inst]
+    set count [expr {max(0, int(($target - [dict get $latest [$inst getName]] - $shift) / $::ahead_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      if {$index == 0} {
+        buffer_ahead $iterm $prefix [halfway_location $net $iterm]
+      } else {
+        buffer_ahead $iterm $prefix
+      }
+      incr added
+    }
+    incr added [lift_tree $below $prefix $target $latest [expr {$shift + $count * $::ahead_delay}]]
+  }
+  return $added
+}
+
 # where the first buffer ahead of a far load stands
 # A balance buffer at its load's cell left the whole wire to that load on the net above it. On the top
 # nets of G2 and G3, whose loads stand up to 1,000 um from the trunk end, the inputs of those buffers saw

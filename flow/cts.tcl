@@ -69,13 +69,19 @@ foreach inst $trunk_cells {
   $inst setSourceType USER
 }
 
-# trunk rule, double width and spacing
+# trunk rule, double width and spacing from Metal2 to Metal5
 # Metal1 keeps its own rule for pin access, and the rule marks the trunk nets for the routing stage.
+# TopMetal1 keeps its default width and spacing: at 1.64 um it has about a thirtieth of Metal5's
+# resistance, so a millimetre of trunk there is a few ohms either way, while the double rule takes three
+# of its 2.28 um tracks, more than the global route gives a gcell column once its capacity is halved for
+# the wire's spacing. With the double rule G0's trunk found no TopMetal1 column on its way and ran on
+# Metal4 and Metal5, with 0.525 ns of transition at its end on the routed layout (power recovery record,
+# trials 3 and 8).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  set scale [expr {$layer in {Metal1 TopMetal2} ? 1 : 2}]
+  set scale [expr {$layer in {Metal1 TopMetal1 TopMetal2} ? 1 : 2}]
   lappend widths $layer [expr {$scale * double([[$tech findLayer $layer] getWidth]) / $dbu}]
   lappend spacings $layer [expr {$scale * double([[$tech findLayer $layer] getSpacing]) / $dbu}]
 }
@@ -327,11 +333,11 @@ foreach net $trunk_nets {
 }
 
 # rule nets running north-south in each gap between the TopMetal1 straps
-# A gap of 33.8 um holds four nets at the rule's double width and spacing, and nine at default width.
+# A gap of 33.8 um holds six or seven default-width TopMetal1 nets, trunks included.
 dict for {gap kinds} [gap_clock_nets [strap_gaps]] {
   set count [expr {[dict exists $kinds rule] ? [dict size [dict get $kinds rule]] : 0}]
   puts $report [format "strap gap at x %.1f um: %d rule nets north-south%s" [expr {double([lindex $gap 0]) / $dbu}] $count \
-    [expr {$count > 4 ? ", over the four that fit" : ""}]]
+    [expr {$count > 6 ? ", over the six that fit" : ""}]]
 }
 close $report
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

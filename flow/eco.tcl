@@ -63,6 +63,43 @@ proc buffer_slow_drivers {bar margin prefix} {
   return $count
 }
 
+# small buffers on the paths under a bar get the drive of sg13g2_buf_4
+# The repair of placement and synthesis leaves fanout trees of sg13g2_buf_1 and sg13g2_buf_2 in series
+# behind single registers. On trial 3 of the power recovery the worst func path after the electrical
+# stage (+0.085 ns) ran from lane 2's sample register through a buf_2 and two buf_1, each driving eight
+# loads at 0.4 to 0.58 ns of transition and taking 0.55 to 0.64 ns, 1.8 ns of a 7.4 ns path, and the
+# setup repair left them. Their inputs take a few femtofarads more, against 60 to 120 fF on the nets
+# that drive them.
+proc size_path_buffers {bar} {
+  set names {}
+  foreach mode $::timing_modes {
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $bar -scenes [sta::find_scene ${mode}_slow]]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch] \
+          && $net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $names] {
+    replace_cell $name sg13g2_buf_4
+  }
+  return [dict size $names]
+}
+
 # clock pins whose slew at the slow corner is over the bar get a buffer beside them
 # The sign-off's clock pin slew limit is 150 ps at the typical corner. On the first ECO's layout the
 # flow's slow-corner extraction read 0.466 ns on a capture register's clock pin where the sign-off read
@@ -130,8 +167,16 @@ repair_design -max_wire_length 800
 set design_buffers [widen_repair_buffers $masters]
 puts "eco: $design_buffers buffers of the design repair set to sg13g2_buf_4"
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
-set slow_drivers [buffer_slow_drivers 0.8 $setup_margin slow_driver_buffer]
-puts "eco: $slow_drivers drivers of slow nets on paths under the setup margin got a buffer beside them"
+# Both take the paths within 0.05 ns of the setup margin, since the route after the repair reads tens of
+# ps apart: on the trial 3 layout with the buffer sizing below, the worst path after the ECO (+0.090 ns)
+# passed a nand2_1 and an a22oi_1 at 1.2 to 1.3 ns of transition that the slow-driver step had not taken.
+set slow_drivers [buffer_slow_drivers 0.8 [expr {$setup_margin + 0.05}] slow_driver_buffer]
+puts "eco: $slow_drivers drivers of slow nets on paths within 0.05 ns of the setup margin got a buffer beside them"
+# The sizing takes the paths within 0.2 ns of the margin: on the trial 3 layout, with a bar 0.05 ns over
+# the margin, the worst path after the ECO (+0.083 ns) still passed five buf_1 in a lane's multiplier
+# input that had stood over the bar before the ECO.
+set sized_buffers [size_path_buffers [expr {$setup_margin + 0.2}]]
+puts "eco: $sized_buffers buffers on paths within 0.2 ns of the setup margin set to sg13g2_buf_4"
 # Setup is repaired to 0.1 ns, since later extractions read tens of ps apart and release 1.1 met only +0.008 ns.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning

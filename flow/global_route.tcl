@@ -87,8 +87,11 @@ proc is_leaf_net {net} {
 }
 
 # The incremental route takes up a net again only where its pins have changed, so one load of each net
-# is taken off in a first round and put back in a second, each round under the clock layer range.
-proc reroute_nets {nets} {
+# is taken off in a first round and put back in later rounds, each under the clock layer range.
+# The trunks and the upper nets all come off first and the trunks go back alone, so that each trunk
+# takes its strap gap before the upper nets fill it. Routed while the upper nets stood, G0's trunk on the
+# trial 3 layout of the power recovery found its gap full and ran south on Metal4.
+proc held_loads {nets} {
   set held {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
@@ -98,16 +101,24 @@ proc reroute_nets {nets} {
       }
     }
   }
+  return $held
+}
+
+proc reroute_nets {first then} {
+  set held_first [held_loads $first]
+  set held_then [held_loads $then]
   global_route -start_incremental
-  foreach {iterm net} $held {
+  foreach {iterm net} [concat $held_first $held_then] {
     $iterm disconnect
   }
   global_route -end_incremental
-  global_route -start_incremental
-  foreach {iterm net} $held {
-    $iterm connect $net
+  foreach held [list $held_first $held_then] {
+    global_route -start_incremental
+    foreach {iterm net} $held {
+      $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_clock.rpt
   }
-  global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_clock.rpt
 }
 
 set upper_length [expr {400 * $dbu}]
@@ -132,15 +143,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal5-T
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
 }
-reroute_nets [lmap name $trunk_names {$block findNet $name}]
-reroute_nets $upper_nets
+reroute_nets [lmap name $trunk_names {$block findNet $name}] $upper_nets
 puts "global route: [llength $trunk_names] trunk nets and [llength $upper_nets] upper clock nets on Metal5 and TopMetal1"
 write_db $db_dir/global_route.odb
 
 # clock nets in each strap gap
 set gaps [strap_gaps]
 # A default-width TopMetal1 wire with its spacing takes two of the 2.28 um tracks, so a gap holds half
-# its tracks, six or seven.
+# its tracks, six or seven, the trunks among them, whose rule keeps TopMetal1 at default width.
 proc report_gap_nets {file_name} {
   set report [open $file_name w]
   set block [ord::get_db_block]
@@ -156,7 +166,7 @@ proc report_gap_nets {file_name} {
       incr shared
     }
     set inside [llength [lmap x $tracks {expr {$x > [lindex $gap 0] && $x < [lindex $gap 1] ? $x : [continue]}}]]
-    set fit [expr {($inside + 1) / 2 - 2 * $rule}]
+    set fit [expr {($inside + 1) / 2 - $rule}]
     if {$default > $fit} {
       incr over
     }
@@ -178,7 +188,8 @@ report_clock_tree $report_dir/global_route_clock_tree_before_balance.txt
 # clock balance on the global route
 # The clock tree stage sees the upper tree nets 0.25 to 0.5 ns faster than the global route, where
 # gated branches and the small groups come out early, so the branches of every tree net are balanced
-# here, from the leaves up, and then the groups at their trunk ends.
+# here, from the leaves up, then each tree's branches up to its latest sink from the top down, and then
+# the groups at their trunk ends.
 # the placement is legal here, so the legalizer only sets up its rows for the buffer insertion, which
 # otherwise stopped with a floating point exception
 detailed_placement
@@ -188,6 +199,23 @@ foreach {name root} $::clock_root_nets {
   set top [expr {$name in {clk_adc clk_spi} ? $root : [group_top_net $root]}]
   incr balance_buffers [align_tree $top clock_delay_[string tolower $name]]
 }
+
+# then every branch of a tree up to the tree's latest sink, from the top down, on a full timing
+foreach {name root} $::clock_root_nets {
+  sta::find_timing_cmd 1
+  set lift_latest {}
+  set tree_latest [branch_latest $root lift_latest]
+  set added [lift_tree $root clock_delay_lift_[string tolower $name] $tree_latest $lift_latest]
+  puts [format "clock balance: %d buffers lift the early branches of %s to within a buffer of its latest sink, %.3f ns" \
+    $added $name $tree_latest]
+  incr balance_buffers $added
+}
+
+# the groups at their trunk ends, on a full timing after the buffers above
+# Read after the branch balance with no full timing between, the group latests left G1 and G3 0.35 to
+# 0.41 ns below G0 and G2, where 0.15 to 0.25 ns is aimed at, on the layouts of trials 10 and 11 of the
+# power recovery, and func skew reached 0.593 ns at global route on trial 11.
+sta::find_timing_cmd 1
 set latest {}
 foreach {group root} [lrange $::clock_root_nets 0 7] {
   dict set latest $group [lindex [branch_range [[[group_top_net $root] getFirstOutput] getInst]] 1]

@@ -65,7 +65,11 @@ set macro_halo_x 4.0
 set row_min_width 20.0
 
 # clock structure, as fractions of the core from its lower left corner
-set adc_clock_at {0.70 0.06}
+# The adc clock wrapper stands in the first rows east of the input chip buffers, the nearest free rows to
+# the adc_clk pad, which lies under them on the south edge: at 0.70 and 0.06 its net took 430 um of wire
+# and the pad output reached 0.299 ns on the routed layout of trial 3 of the power recovery, against the
+# 0.30 ns clock-path limit and the 0.25 ns that the pad is sized for.
+set adc_clock_at {0.553 0.006}
 set spi_clock_at {0.18 0.97}
 
 # power grid
