@@ -271,6 +271,57 @@ Trials
      - not run
      - G0's trunk end input 0.618 ns (trial 3: 0.968 ns), still off TopMetal1; three gaps over
      - no
+   * - 9
+     - the trunk rule at default width and spacing on TopMetal1, and trial 8's order, on trial 3's
+       placement
+     - G0's trunk on TopMetal1, its end input under 0.30 ns
+     - not run
+     - G0's trunk end input 0.284 ns; adc_clk pad output 0.328 ns (over 0.30); func skew 0.486 ns
+     - yes
+   * - 10
+     - the adc clock wrapper in the nearest free rows to its pad, with trial 9, placed again at 8 threads
+     - adc_clk pad output under 0.25 ns
+     - not run
+     - pad output under the limit; G2 spread 0.434 ns; shift rising skew 0.624 ns (over 0.6); setup
+       -0.140 ns
+     - yes
+   * - 11
+     - every branch lifted from the top down to its tree's latest sink, after the group balance, on
+       trial 10's clock tree
+     - G2's spread from 0.43 ns towards one buffer (0.12 ns) and the leaf net's own spread
+     - not run
+     - 145 buffers; G2 spread 0.299 ns, setup +0.018 ns, func skew 0.593 ns (G1 and G3 0.41 ns below G0
+       and G2), check_clocks passes
+     - in trial 12
+   * - 12
+     - the lift of trial 11 ahead of the group balance, and the group balance on a full timing
+     - G1 and G3 0.15 to 0.25 ns below G0 and G2, func skew under 0.50 ns
+     - see below
+     - func skew 0.477 ns, shift rising 0.425 ns and falling 0.264 ns, insertion at most 3.468 ns,
+       clock-path transition at most 0.287 ns, setup +0.019 ns; check_clocks passes
+     - yes
+   * - 13
+     - sg13g2_buf_1 and buf_2 on paths within 0.05 ns of the setup margin set to buf_4 in the ECO, ahead
+       of its setup repair, on trial 3's route
+     - trial 3's setup after the ECO (+0.082 ns) to the 0.1 ns margin
+     - not run
+     - 33 buffers; ECO setup +0.090 ns, on a pilot arithmetic path through a nand2_1 and an a22oi_1 at
+       1.2 to 1.3 ns of transition
+     - in trial 15
+   * - 14
+     - trial 13 with trial 4's slow-driver step also taking paths within 0.05 ns of the margin
+     - the paths of trial 13
+     - not run
+     - 4 drivers, 32 buffers; ECO setup +0.083 ns, on a lane 1 multiplier path through five buf_1
+     - in trial 15
+   * - 15
+     - trial 14 with the sizing taking paths within 0.2 ns of the margin
+     - the paths of trial 14
+     - not run
+     - 73 buffers; ECO setup +0.092 ns, on a lane 1 multiplier path whose capture clock is 0.228 ns
+       early (0.203 ns of it returned as reconvergence pessimism); hold 0.089 ns (fast) before the
+       electrical stage
+     - yes
 
 Trial 1a.
 A buf_4 leaf is more sensitive to its cluster's wire than a buf_8, so the leaves spread further apart and
@@ -403,16 +454,85 @@ in the gaps on its way, while on trial 1 it fitted the west gap.
 Its end input fell from 0.968 to 0.618 ns at global route, still over the limit, so the change was not
 kept.
 
+Trials 9 to 15 mend the two misses of trial 3 and change no power line of the breakdown on purpose;
+their aims were set before each build and are written here after them.
+Trials 9 to 12 ran the clock tree and global route stages at 8 threads, trials 13 to 15 the ECO stage
+at 6 threads on trial 3's routed database.
+
+Trial 9.
+The global route costs a wire under a rule by its width and spacing in tracks, so the trunk rule at
+twice the width and spacing took three TopMetal1 tracks of 2.28 um, while a gcell column of TopMetal1
+keeps one or two once the global route holds back half the tracks for the spacing.
+TopMetal1 at default width has a thirtieth of Metal5's resistance, so the rule now keeps TopMetal1 at
+default width and spacing and doubles only Metal2 to Metal5.
+With trial 8's order (trunks first, with the upper clock nets off) every trunk took a TopMetal1 guide
+and G0's trunk end input fell from 0.968 to 0.284 ns at global route.
+Three strap gaps, none of them a trunk's, hold one default-width clock net more than the report counts
+as fitting (two on trial 12), where the global route itself had no overflow.
+The check then failed on the adc_clk pad output, 0.328 ns at global route, which was 0.299 ns on trial
+3's routed layout against the 0.30 ns limit.
+
+Trial 10.
+The adc clock wrapper stood at 70% of the core width, about 430 um of wire from its pad, which lies
+under the input chip buffers on the south edge.
+It now stands in the first free rows east of those buffers, about 150 um away, and the pad output read
+0.234 ns at global route on trial 12.
+Moving it changes the placement, which ran again at 8 threads.
+On that layout G2's sinks spread over 0.434 ns (tree 1.462 to 1.896 ns at the slow corner), and the
+rising edge of shift and capture reached 0.624 ns of skew, over the 0.6 ns limit.
+The earliest G2 sinks were six correlator and chip buffer flops under one leaf buffer, 0.10 ns before
+their siblings' latest and so less than one balance buffer early at their own level.
+
+Trial 11.
+Each tree is lifted from the top down: every branch whose latest sink is 0.12 ns or more before the
+tree's latest sink gets buffers ahead of it at the highest level where it is early.
+A first version read the arrivals again between insertions and put 2,398 buffers into G0 before it was
+stopped; the arrivals are now read once on a full timing, and each buffer counts 0.12 ns for every sink
+below it.
+145 buffers lifted the six trees (68 in G2); setup at global route rose from -0.140 to +0.018 ns and
+check_clocks passed, but func skew was 0.593 ns, since G1 and G3 ended 0.41 ns below G0 and G2.
+Their group balance had read the latest sinks after the branch balance with no full timing between.
+
+Trial 12.
+The lift now comes before the group balance, which reads the latest sinks on a full timing.
+G1 and G3 end 0.19 to 0.27 ns below G0 and G2, func skew is 0.477 ns, and the clock figures at global
+route are in the table below, from ``make check-clocks-gr``.
+
+.. list-table:: Clocks at global route, slow corner (check_clocks on the global route)
+   :header-rows: 1
+
+   * - Figure
+     - Trial 3
+     - Trial 12
+   * - func skew (clk_core)
+     - 0.456 ns
+     - 0.477 ns
+   * - shift and capture skew, rising and falling edge
+     - 0.557 and 0.257 ns
+     - 0.425 and 0.264 ns
+   * - largest insertion from the pad input
+     - 3.427 ns
+     - 3.468 ns
+   * - worst clock-path transition
+     - 0.968 ns (G0's trunk end)
+     - 0.287 ns (an adc balance buffer)
+   * - adc_clk pad output
+     - 
+     - 0.234 ns
+   * - setup, hold (fast) at the end of the stage
+     - -0.059, -0.011 ns
+     - +0.019, +0.051 ns
+
+Trials 13 to 15.
+Setup after the ECO stayed under the 0.1 ns margin on trial 3's route because the worst paths pass
+trees of buf_1 and buf_2 behind single registers (five buf_1 in series on one lane 1 path) that the
+setup repair leaves, and because their capture clocks are early.
+Setting buf_1 and buf_2 on the paths within 0.2 ns of the margin to buf_4 took the ECO from +0.082 to
++0.092 ns; the rest is the capture clock, which trial 12 lifts.
+The slow-driver step of trial 4 also takes the paths within 0.05 ns of the margin now.
+
 Next steps
 ----------
 
-Trial 3 meets the three power goals and is the change to release, once its two misses are mended and
-confirmed at global route and on a routed layout:
-
-- keep G0's trunk on TopMetal1 in a strap gap of its own, by giving each trunk its gap with room for its
-  rule in the global route's TopMetal1 capacity, and keeping the other long clock nets out of the trunk
-  gaps, with the strap gap report at zero gaps over (trials 3 and 8);
-- bring the within-group spread of G2 back to about 0.25 ns, as before the buf_4 balance buffers (trial
-  0), which also takes the func setup paths of trials 3 and 7 back over the 0.1 ns margin.
-
-Then ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout gives release 1.5.
+Trials 9, 10, 12 and 15 are on the main branch with trial 3, and ``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout gives release 1.5 (runs/release_1.5.rst).
