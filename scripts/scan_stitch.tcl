@@ -685,6 +685,46 @@ proc crossing_kind {from to} {
   return same_edge_tree
 }
 
+# A synchronizer's first stage may feed only its second stage and scan inputs, so no lockup latch may
+# follow one: the sign-off's crossing check failed the core reset synchronizer of the release 1.5 build,
+# whose first stage ended a run of G3 ahead of a latch into clk_spi. Such a first stage swaps with the
+# nearest flop before it of its own tree and edge outside a synchronizer, which then ends the run; the
+# chain's first flop stays in place, since no chain may start or end on a synchronizer.
+proc first_stage {name} {
+  return [regexp {\.stage1($|[^0-9])} $name]
+}
+dict for {k order} $chains {
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set name [lindex $order $index]
+    if {![first_stage $name] || [crossing_kind $name [lindex $order [expr {$index + 1}]]] ni $latched_kinds} {
+      continue
+    }
+    lassign [dict get $members $name] inst tree edge
+    set swapped 0
+    for {set before [expr {$index - 1}]} {$before >= 1} {incr before -1} {
+      set candidate [lindex $order $before]
+      lassign [dict get $members $candidate] candidate_inst candidate_tree candidate_edge candidate_place synchronizer
+      if {$candidate_tree eq $tree && $candidate_edge eq $edge && !$synchronizer} {
+        lset order $before $name
+        lset order $index $candidate
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      error "scan_stitch: chain $k has no flop of tree $tree outside a synchronizer to end its run in place of $name"
+    }
+  }
+  set last [expr {[llength $order] - 1}]
+  for {set index 0} {$index < $last} {incr index} {
+    set name [lindex $order $index]
+    if {[first_stage $name] && [crossing_kind $name [lindex $order [expr {$index + 1}]]] in $latched_kinds} {
+      error "scan_stitch: chain $k still has a lockup latch after $name"
+    }
+  }
+  dict set chains $k $order
+}
+
 set description {}
 foreach k [lsort -integer [dict keys $chains]] {
   set order [dict get $chains $k]
