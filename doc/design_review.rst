@@ -439,7 +439,7 @@ its subtree.
      - serious
      - The power window is the data phase, from 383,113 to 1,169,490 ns of the workload run, and every
        figure and goal of the work is taken in it.
-     - the power and ir checks with the window on release 1.4 and trial 0 (power recovery record)
+     - the power and ir checks with the window on release 1.4 and trial 0 (power recovery record) and on release 1.5 (release 1.5 record)
    * - PR-2
      - The power check weights an SRAM's energy states by the separate duty of each enable pin. After the
        workload's tap writes the tap port's write request stays high, so a change that drove the write
@@ -506,4 +506,4 @@ its subtree.
        gate open while the datapath is not running (specification, clock structure section). The
        registers still load only under their own conditions.
      - the locked testbench on the changed RTL (17 of 17), and a trace of every gated register group on
-       the old and new RTL, identical in all 12 runs; on the netlists, the release build's gatesim
+       the old and new RTL, identical in all 12 runs; on the netlists, the gatesim check of release 1.5 (24 of 24)

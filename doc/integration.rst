@@ -12,7 +12,7 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The final run (runs/release_1.1.rst) is the latest run on a complete layout.
+The final run (runs/release_1.5.rst, commit 43a3ea8) is the latest run on a complete layout.
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
 
@@ -26,8 +26,9 @@ Bond pads are 70 um square, at a pitch of about 85.7 um on the north, east and s
 on the west edge.
 The table gives the pads in order along each edge, west to east on the north and south edges and south to
 north on the east and west edges, with the centre of each bond pad from the lower left corner of the die.
-The positions are those of the final layout of the final run (runs/release_1.1.rst), rounded to 1 um, and they
-are the same as in the first sign-off.
+The positions are those of the final layout of release 1.1 (runs/release_1.1.rst), rounded to 1 um, and they
+are the same as in the first sign-off; the pad ring has not moved since, and the routing check of the
+final run (runs/release_1.5.rst) lists the bond pads at the same places.
 
 .. csv-table:: Pads
    :header: Edge, Order, Pad, Direction, Cell, x (um), y (um)
@@ -141,8 +142,8 @@ Supplies
      -
 
 The core pads feed a ring on TopMetal1 and TopMetal2 around the core.
-The functional peak of 78.3 mW in the final run (runs/release_1.1.rst) is about 65 mA at 1.2 V, or
-about 11 mA for each VDD pad if the pads share it evenly.
+The functional peak of 55.1 mW in the final run (runs/release_1.5.rst) is about 46 mA at 1.2 V, or
+about 8 mA for each VDD pad if the pads share it evenly; 5.4 mW of it is in the pads.
 The I/O supply current depends on the board load of the 12 outputs, which sign-off takes as 10 pF each.
 
 Clocks
@@ -217,7 +218,7 @@ the margins inside the chip.
      - take each byte at the rising edge of ``sym_clk``, within 15 ns of board skew and setup, with no hold
        after the edge
 
-.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.1.rst)
+.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Mode
@@ -226,34 +227,34 @@ the margins inside the chip.
      - Hold (ns)
    * - func and bist
      - slow
-     - 8.713 (``sym_data[4]``)
-     - 6.133 (``spi_miso``)
+     - 8.616 (``sym_data[7]``)
+     - 5.622 (``spi_miso``)
    * - func and bist
      - typical
-     - 9.141 (``sym_data[4]``)
-     - 3.540 (``spi_miso``)
+     - 9.074 (``sym_data[7]``)
+     - 3.239 (``spi_miso``)
    * - func and bist
      - fast
-     - 9.372 (``sym_data[4]``)
-     - 2.297 (``spi_miso``)
+     - 9.324 (``sym_data[7]``)
+     - 2.106 (``spi_miso``)
    * - shift and capture
      - slow
-     - 4.744 (``spi_miso``)
-     - 8.036 (``sym_data[4]``)
+     - 5.604 (``spi_miso``)
+     - 7.465 (``sym_data[0]``)
    * - shift and capture
      - typical
-     - 8.579 (``spi_miso``)
-     - 4.758 (``sym_data[4]``)
+     - 9.123 (``spi_miso``)
+     - 4.376 (``sym_data[0]``)
    * - shift and capture
      - fast
-     - 10.543 (``spi_miso``)
-     - 3.165 (``sym_data[4]``)
+     - 10.919 (``spi_miso``)
+     - 2.868 (``sym_data[0]``)
 
 The slacks are those of the sign-off's slack check, whose output delays are the budgets above.
 The registers at the ports of each clock must also lie within the command's skew bound of each other
 (check clocks, port skew), and they did in every mode and corner of that run.
 
-.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.1.rst)
+.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Clock
@@ -270,17 +271,17 @@ The registers at the ports of each clock must also lie within the command's skew
      - func and bist
      - 32
      - 3.9062
-     - 0.367 (slow)
+     - 0.028 (slow)
    * - ``spi_sclk``
      - func and bist
      - 35
      - 1.5
-     - 0.003 (slow)
+     - 0.007 (slow)
    * - ``clk``
      - shift and capture
-     - 6,664
+     - 6,678
      - 1.2
-     - 0.560 (slow)
+     - 0.488 (slow)
 
 Resets
 ------
@@ -442,12 +443,12 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - Value
      - Run
    * - Flops on the chains
-     - 7,112, 8 chains of 889 flops each, equal in length against 5%
-     - release 1.4 (runs/release_1.4.rst, commit 383223d), chain description
+     - 7,124, 8 chains of 890 to 891 flops, equal in length against 5%
+     - release 1.5 (runs/release_1.5.rst, commit 43a3ea8), chain description
    * - Lockup latches
      - 6, three from a rising to a falling tree and three between trees of one edge into or out of
        clk_adc and clk_spi. The three crossings from a falling to a rising tree take none.
-     - release 1.4, chain description
+     - release 1.5, chain description
    * - Shift clock
      - 25 MHz, 35.56 us for one chain load of 889 cycles
      -
@@ -461,10 +462,10 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
        in chains 3, 4 and 5 lose their loaded bit.
      - scan capture run (runs/scan_capture.rst), scan simulation
    * - Shift, and load, capture and unload, on the final netlist
-     - both pass in every chain: 889 cycles for 889 flops, 1,850 shift cycles; every flop at its loaded
-       bit before the capture and every chain unloaded as its flops held them after it, 96 SRAM read
-       registers unknown after the capture
-     - release 1.4, scan-sim step of ``make signoff`` on its final database
+     - both pass in every chain: as many cycles as the chain has flops, 1,854 shift cycles; every flop at
+       its loaded bit before the capture and every chain unloaded as its flops held them after it, some
+       SRAM read registers unknown after the capture (16 to 64 a chain)
+     - release 1.5, scan-sim step of ``make signoff`` on its final database
 
 The test sequence is:
 
@@ -507,10 +508,10 @@ The BIST overwrites every macro, so the tap coefficients must be loaded again af
      - Run
    * - Every bench run on the synthesized and the final netlist, BIST included
      - 24 of 24 pass
-     - final run (runs/release_1.1.rst), ``signoff`` gatesim
+     - final run (runs/release_1.5.rst), ``signoff`` gatesim
    * - BIST on the final netlist in the bist mode (scripts/bist_sim.py, ``make bist-sim``)
      - every macro passes, 9 of 9, BIST_DONE 0x1FF and BIST_FAIL 0, 23,075 cycles from the first macro access to the last
-     - final run (runs/release_1.1.rst), BIST simulation
+     - final run (runs/release_1.5.rst), BIST simulation
 
 Power
 -----
@@ -531,27 +532,31 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
      - Power (mW)
      - Of which pads (mW)
      - Run
-   * - Functional peak
+   * - Functional peak, data phase of the workload run
      - typical
-     - 78.3
-     - 4.8
-     - final run (runs/release_1.1.rst), ``signoff`` power
+     - 55.1
+     - 5.4
+     - final run (runs/release_1.5.rst), ``signoff`` power
    * - Shift
      - typical
-     - 50.2
-     - 9.3
-     - final run (runs/release_1.1.rst), scripts/check_ir_shift.tcl
+     - 40.7
+     -
+     - final run (runs/release_1.5.rst), scripts/check_ir_shift.tcl
    * - Both
      - slow, fast
      - not measured
      -
      -
 
-In the final run (runs/release_1.1.rst) the functional 78.3 mW was 35.5 mW in the clock network,
-20.9 mW in sequential cells, 6.8 mW in combinational cells, 10.3 mW in the SRAMs and
-4.8 mW in the pads, with 17 uW of leakage.
-The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift.
-Shift draws 3.3 to 5.0 times its estimate, and 19% of it is in the pads.
+The functional figure counts the data phase of the workload run, from 383,113 to 1,169,490 ns, and
+leaves out the register set-up over SPI ahead of it, in which the datapath is held in reset.
+In the final run (runs/release_1.5.rst) the functional 55.1 mW was 12.3 mW in the clock network,
+14.1 mW in sequential cells, 8.6 mW in combinational cells, 14.8 mW in the SRAMs and 5.4 mW in the
+pads, with 14 uW of leakage; release 1.4 drew 71.0 mW in the same window, before the clock gates of
+release 1.5.
+The pad share of shift was 9.3 of 50.2 mW in release 1.1 and was not split out since.
+The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift, which
+draws about three times its estimate, since every clock gate is open in shift.
 
 IR drop
 -------
@@ -572,17 +577,17 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - VSS drop
      - Run
    * - Functional peak
-     - 78.3
-     - 4.17 mV, 0.347%
-     - 4.31 mV, 0.359%
-     - final run (runs/release_1.1.rst), ``signoff`` ir
+     - 55.1
+     - 2.74 mV, 0.229%
+     - 3.19 mV, 0.266%
+     - final run (runs/release_1.5.rst), ``signoff`` ir
    * - Shift
-     - 50.2
-     - 1.89 mV, 0.158%
-     - 2.08 mV, 0.174%
-     - final run (runs/release_1.1.rst), scripts/check_ir_shift.tcl
+     - 40.7
+     - 1.45 mV, 0.121%
+     - 1.79 mV, 0.149%
+     - final run (runs/release_1.5.rst), scripts/check_ir_shift.tcl
 
-.. list-table:: Worst points, final run (runs/release_1.1.rst)
+.. list-table:: Worst points, final run (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Workload
@@ -591,22 +596,24 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - Pin
    * - Functional peak
      - VDD
-     - (1,110.48, 1,129.71)
-     - clock_west_g17489/VDD, Metal1
+     - (1,383.12, 880.23)
+     - clock_tree_g2_9918313/VDD, Metal1
    * - Functional peak
      - VSS
-     - (1,113.56, 1,080.78)
-     - wire8172/VSS, Metal1
+     - (1,097.64, 1,089.02)
+     - u_core/u_pl/wire10354/VSS, Metal1 (the drop map's pin of the same 3.19 mV is
+       FILLER_191_1568/VSS at (1,116.00, 1,088.64))
    * - Shift
      - VDD
-     - (1,110.48, 1,129.71)
-     - clock_west_g17489/VDD, Metal1
+     - (1,070.88, 1,084.86)
+     - FILLER_191_1471/VDD, Metal1
    * - Shift
      - VSS
-     - (1,113.56, 1,080.78)
-     - wire8172/VSS, Metal1
+     - (1,116.00, 1,088.64)
+     - FILLER_191_1568/VSS, Metal1
 
-Both workloads peak within 60 um of the core centre (1,134, 1,134), where the four group trees start.
+Both workloads peak on VSS within 60 um of the core centre (1,134, 1,134), where the four group trees
+start; the functional VDD peak lies in G2's tree over the equalizer lanes.
 The SRAMs enter the solve as their LEF abstracts, with each macro's current drawn at its supply pins,
 so the drop inside a macro is not included, and for the SRAM arrays these figures are estimates.
 
@@ -621,7 +628,7 @@ scripts/ir_picture.py draws the same map from those files::
      --rail VDD 1.2 build/signoff/demod_chip/ir/VDD.voltage.csv \
      --rail VSS 0 build/signoff/demod_chip/ir/VSS.voltage.csv
 
-The maps of the final run (runs/release_1.1.rst) are kept as records under runs/pictures/.
+The maps of the final run (runs/release_1.5.rst) are kept as records under runs/pictures/.
 ir_functional.png was drawn by scripts/ir_picture.py with the command above from the voltage files of
 that run's ir check, and ir_shift.png is the drop map that scripts/check_ir_shift.tcl wrote in that run,
 copied unchanged.
@@ -630,12 +637,12 @@ supply pin lies.
 
 .. figure:: ../runs/pictures/ir_functional.png
 
-   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.1.rst)
+   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.5.rst)
 
 
 .. figure:: ../runs/pictures/ir_shift.png
 
-   Static drop of shift, VDD and VSS, final run (runs/release_1.1.rst)
+   Static drop of shift, VDD and VSS, final run (runs/release_1.5.rst)
 
 Hand-off views
 --------------
@@ -690,7 +697,7 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.4.rst, commit 383223d) ended with SIGNOFF OPEN, and its last line reads::
+The final run (runs/release_1.5.rst, commit 43a3ea8) ended with SIGNOFF OPEN, and its last line reads::
 
    SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -711,7 +718,7 @@ check, which passes; the open item is under a row of signoff/pending.
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
    * - Clock insertion, skew and clock-path transition (scripts/check_clocks.tcl)
      - 3.5 ns, 0.6 ns and 0.30 ns
-     - passes in release 1.4 (runs/release_1.4.rst) in every mode at both corners: at most 3.100 ns from the pad input and 0.471 ns of skew at the slow corner, and a clock-path transition of at most 0.257 ns against 0.30 ns. Release 1.3 had 0.385 ns on 4 balance buffer inputs, and release 1.2 skew of 0.851 ns on the rising edge of shift and capture
+     - passes in release 1.5 (runs/release_1.5.rst) in every mode at both corners: at most 3.191 ns from the pad input and 0.542 ns of skew at the slow corner, and a clock-path transition of at most 0.217 ns against 0.30 ns. Release 1.3 had 0.385 ns on 4 balance buffer inputs, and release 1.2 skew of 0.851 ns on the rising edge of shift and capture
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that

@@ -1439,34 +1439,44 @@ The chip is flat, so the whole of the drop belongs to one level.
    * - Consumer
      - Estimate (mW)
      - Trial 0 (mW)
+     - Release 1.5 (mW)
    * - Tap banks, 4 x 39.1 pJ a read at 120 MHz, read in 16 of every 31.25 cycles
      - 9.6
      - 8.99
+     - 9.00
    * - Input chip buffers, 36.0 pJ a read, 4,096 pass reads and 256 writes a block each
      - about 4.7
+     - 2.63
      - 2.63
    * - Despreading buffers, 37.8 pJ an access, 4,096 transform accesses, 256 fills and up to 257 reads a
        block
      - about 2.8
      - 3.17
+     - 3.17
    * - Symbol buffer
      - under 0.1
+     - 0.01
      - 0.01
    * - Pads
      -
      - 5.39
+     - 5.39
    * - Clock pins that no clock gate covers, about 6.4 uW a flop with its leaf net
      - about 24 for 3,750 flops before release 1.5, about 11 for 1,680 after it
      - 20.20
+     - 9.49
    * - Clock tree and balance buffers
      - 
      - 19.23
+     - 11.93
    * - Other logic, flow and hold buffers, gates and gated flops
      -
      - 11.69
+     - 13.47
    * - Total
      - 
      - 71.31
+     - 55.09
 
 The estimates take the read energy of the typical Liberty of each macro and the access counts of the
 Memories section.
@@ -1474,10 +1484,12 @@ The sign-off's power check weights a macro's energy states by the separate duty 
 macro figures are not the product of access counts and energies, and the input chip buffers read 2.63 mW
 against an estimate of about 4.7 mW.
 Trial 0 is the build of the power recovery record against which release 1.5 is measured, in the window
-above.
+above; the release 1.5 column is the power check of its release run (release 1.5 record, commit 43a3ea8),
+summed by class with scripts/power_breakdown.py.
 Shift is estimated at 10 to 15 mW, since every clock gate is open at 25 MHz; the shift simulation of
-release 1.4 drew 42.3 mW.
-At 1.2 V the functional peak of trial 0 draws about 59 mA, about 10 mA for each VDD pad.
+release 1.4 drew 42.3 mW, and that of release 1.5 40.7 mW.
+At 1.2 V the functional peak of trial 0 draws about 59 mA, about 10 mA for each VDD pad, and that of
+release 1.5 about 46 mA, about 8 mA for each.
 The grid is sized from these estimates, and sign-off measures the drop from the activity of both runs.
 
 Budgets

@@ -420,3 +420,41 @@ The records below give the cause, the fix and the figures.
      - 0 router violations
      - 
      - power_recovery.rst
+   * - power recovery trial 12: trunk rule on TopMetal1 at default width, adc clock wrapper beside its
+       pad, top-down lift of early clock branches, with trial 3
+     - global route, 8 threads, check_clocks on the global route, power estimate
+     - +0.019
+     - 0
+     - +0.051 (fast)
+     - 0
+     - not routed
+     - 
+     - power_recovery.rst
+   * - power recovery trial 15: small buffers on near-critical paths set to buf_4 in the ECO, on trial 3's
+       route
+     - ECO, 6 threads
+     - +0.092
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0 router violations
+     - 
+     - power_recovery.rst
+   * - release 1.5 first build, make signoff without a stop at 0e734f6
+     - GDS, sign-off command (SIGNOFF FAIL on crossings), every script step
+     - +0.240
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean; crossings failed on the core reset synchronizer ahead of a lockup latch
+     - 947,445 (cell_area_um2 of the command)
+     - release_1.5.rst
+   * - release 1.5, make signoff without a stop at 43a3ea8 (the first build with the scan stitching fix)
+     - GDS, ECO, electrical stage and its last rounds, sign-off command, every script step
+     - +0.130
+     - 0
+     - +0.101 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss; power 55.09 mW, core 34.89 mW
+     - 945,413 (cell_area_um2 of the command)
+     - release_1.5.rst

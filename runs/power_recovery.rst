@@ -296,7 +296,7 @@ Trials
    * - 12
      - the lift of trial 11 ahead of the group balance, and the group balance on a full timing
      - G1 and G3 0.15 to 0.25 ns below G0 and G2, func skew under 0.50 ns
-     - see below
+     - 56.142 (-16.272)
      - func skew 0.477 ns, shift rising 0.425 ns and falling 0.264 ns, insertion at most 3.468 ns,
        clock-path transition at most 0.287 ns, setup +0.019 ns; check_clocks passes
      - yes
@@ -497,6 +497,10 @@ Trial 12.
 The lift now comes before the group balance, which reads the latest sinks on a full timing.
 G1 and G3 end 0.19 to 0.27 ns below G0 and G2, func skew is 0.477 ns, and the clock figures at global
 route are in the table below, from ``make check-clocks-gr``.
+The estimate at global route reads 56.142 mW, 0.335 mW over trial 3's 55.807 mW (clock 13.067 against
+12.675 mW, with 413 balance and lift buffers against 260), and 35.967 mW of core power.
+The release build's global route has the same figures to the last digit as trial 12's, whose placement
+ran at 8 threads where the release ran at 12.
 
 .. list-table:: Clocks at global route, slow corner (check_clocks on the global route)
    :header-rows: 1
@@ -531,8 +535,13 @@ Setting buf_1 and buf_2 on the paths within 0.2 ns of the margin to buf_4 took t
 +0.092 ns; the rest is the capture clock, which trial 12 lifts.
 The slow-driver step of trial 4 also takes the paths within 0.05 ns of the margin now.
 
-Next steps
-----------
+Release
+-------
 
-Trials 9, 10, 12 and 15 are on the main branch with trial 3, and ``make signoff SIGNOFF_ARGS=--record``
-from a clean checkout gives release 1.5 (runs/release_1.5.rst).
+Trials 9, 10, 12 and 15 went onto the main branch with trial 3 (commit 0e734f6).
+A first ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit failed the sign-off's
+crossing check on the core reset synchronizer, whose first stage the scan stitching had put ahead of a
+lockup latch; with the stitching fixed (commit 43a3ea8) the second ended with SIGNOFF OPEN and only the
+routing 'tool:' row open, and is release 1.5 (runs/release_1.5.rst): 55.087 mW in the window, 34.886 mW
+of core power (68.2% of trial 0's 51.115 mW), 945,413 um2 of cells, setup +0.130 ns and hold +0.101 ns,
+and check_clocks passes.

@@ -9,40 +9,32 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.4 is commit 383223d (runs/release_1.4.rst), and it is **not signed off**.
+Release 1.5 is commit 43a3ea8 (runs/release_1.5.rst), and it is **not signed off**.
 `make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage and
 the sign-off command, which ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its
 'tool:' pending row (the 60 TopMetal2 bond pads).
-Setup (+0.106 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
+Setup (+0.130 ns), hold (+0.101 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
 and IR drop pass, and so does every script step of `make signoff` after the sign-off command: the
 project's clock check (insertion, skew and clock-path transition in every mode at both corners), the
 BIST and scan simulations on the final netlist, the shift-workload IR drop, TopMetal2 spacing, hold
 buffers, utilization and the reset check.
-Release 1.4 is the better build: release 1.3 (commit 549770a, runs/release_1.3.rst) exceeded the 0.30 ns
-clock-path transition limit on 4 balance buffer inputs (0.385 ns), and release 1.2 missed skew on the
-rising edge of shift and capture (0.851 ns).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
-Release 1.5, which recovers functional power at the same function, clock and outline, has no release
-build yet (runs/power_recovery.rst).
-The power check now counts the data phase of the workload run (383,113 to 1,169,490 ns), where trial 0,
-the main branch before the work, reads 71.31 mW, 51.12 mW of it in the core.
-The goals are core power at most 43.44 mW (85% of trial 0), total power at most 71.31 mW and cell area at
-most 956,029 um2.
-Trial 3 adds clock gates on 2,080 register bits that load only under a condition and makes the clock
-balance buffers sg13g2_buf_4. Built through the electrical stage, it reads 55.01 mW with 34.81 mW in the
-core and 947,819 um2 of cells, so it meets all three goals.
-It is not released, because two of its figures miss: the input of G0's trunk end reached 0.525 ns of
-transition at the slow corner against the 0.30 ns clock-path limit, since three TopMetal1 strap gaps
-carried more clock nets than fit once the new gate copies added long clock nets, and func setup ended at
-+0.085 ns, under the 0.1 ns margin.
+Release 1.5 recovers functional power at the same function, clock and outline (runs/power_recovery.rst).
+The power check counts the data phase of the workload run (383,113 to 1,169,490 ns), where trial 0, the
+main branch before the work, reads 71.31 mW, 51.12 mW of it in the core.
+Release 1.5 reads 55.09 mW with 34.89 mW in the core (68.2% of trial 0, against the goal of at most 85%)
+and 945,413 um2 of cells (goal at most 956,029 um2), through clock gates on 2,080 register bits that
+load only under a condition, smaller clock balance buffers, and clock and ECO changes that kept the
+clock-path transition and the setup margin.
+Release 1.4 (commit 383223d, runs/release_1.4.rst) drew 71.05 mW in the same window.
 
 ![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
 
 ## Targets and results
 
-Each figure names its run; "release run" is runs/release_1.4.rst (`make signoff` without a stop from an
-empty build folder at commit 383223d, 12 threads).
+Each figure names its run; "release run" is runs/release_1.5.rst (`make signoff` without a stop from an
+empty build folder at commit 43a3ea8, 12 threads).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,26 +43,26 @@ empty build folder at commit 383223d, 12 threads).
 | Coverage, lines and branches | 90% | 94.8%, 92.0% | release run |
 | Mutants caught, all and control draws | 85% and 70% | 90% and 80% | release run, runs/mutants.rst |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | release run |
-| Setup, every mode, extracted | no negative slack | +0.106 ns (func and bist, slow), above the 0.1 ns margin of the ECO | release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func and bist, fast; shift and capture +0.101 ns), at the 0.1 ns margin of the electrical stage | release run |
-| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.100 ns (falling groups, shift and capture); 2.483 ns in func; clk_adc 1.944 ns | release run (check_clocks step) |
-| Clock skew on one edge, slow corner | 0.6 ns | 0.471 ns (func), 0.258 ns (rising, shift), 0.328 ns (falling, shift), 0.136 ns (clk_adc) | release run (check_clocks step) |
-| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.327 ns, skew at most 0.262 ns | release run (check_clocks step) |
-| Clock pin slew, typical corner | 150 ps | at most 78.8 ps | release run |
-| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.257 ns at the slow corner (adc_clk pad output; 0.245 ns at a tree pin), 0.165 ns at the fast corner, no pin over | release run (check_clocks step), runs/clock_trials.rst |
+| Setup, every mode, extracted | no negative slack | +0.130 ns (func and bist, slow), above the 0.1 ns margin of the ECO | release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.101 ns (func, shift and capture, fast), above the 0.1 ns margin of the electrical stage | release run |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.191 ns (falling groups, shift and capture); 2.670 ns in func; clk_adc 1.961 ns | release run (check_clocks step) |
+| Clock skew on one edge, slow corner | 0.6 ns | 0.542 ns (func), 0.394 ns (rising, shift), 0.304 ns (falling, shift), 0.167 ns (clk_adc) | release run (check_clocks step) |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.401 ns, skew at most 0.234 ns | release run (check_clocks step) |
+| Clock pin slew, typical corner | 150 ps | at most 79.7 ps | release run |
+| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.217 ns at the slow corner (clk pad output), 0.156 ns at the fast corner, no pin over | release run (check_clocks step), runs/power_recovery.rst |
 | Slew, capacitance, fanout | no miss | none | release run |
 | Antenna | no violation | none | release run |
 | DRC | clean | clean (0 violations) | release run |
 | LVS | clean | 25 of 25 items | release run |
-| Hold buffers | under 8% of cell area | 1,009 cells, 1.72% | release run (check_hold_buffers step) |
-| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 889 flops, 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at 889 cycles, and load, capture and unload, pass on the final netlist | release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
+| Hold buffers | under 8% of cell area | 1,047 cells, 1.81% | release run (check_hold_buffers step) |
+| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 890 to 891 flops (7,124), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist | release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
 | BIST on the final netlist | every macro passes | 9 of 9 | release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
-| Static IR drop, functional workload | 1.6% | 0.276% (3.318 mV) | release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | VDD 0.127% (1.52 mV), VSS 0.117% (1.41 mV) at 42.3 mW | release run (check_ir_shift step) |
-| Functional power, typical corner | | 61.7 mW, 19.2 mW of it in the clock network | release run (signoff power, whole workload run) |
-| Functional power in the data window | at most 71.31 mW (goal, trial 0) | 71.05 mW (release 1.4); 55.01 mW (trial 3, not released) | `signoff run --only power,ir` with the window, runs/power_recovery.rst |
-| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 50.85 mW (release 1.4); 34.81 mW (trial 3, not released) | as above |
+| Static IR drop, functional workload | 1.6% | 0.266% (3.195 mV, VSS), in the data window | release run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | VDD 0.121% (1.45 mV), VSS 0.149% (1.79 mV) at 40.7 mW | release run (check_ir_shift step) |
+| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.09 mW, 12.26 mW of it in the clock network (release 1.4: 71.05 mW) | release run (signoff power) |
+| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 34.89 mW (release 1.4: 50.85 mW) | release run (signoff goals) |
+| Cell area | at most 956,029 um2 (goal) | 945,413 um2 | release run (signoff goals) |
 
 ## What is closed and what is open
 
@@ -88,23 +80,28 @@ Open, each in signoff/pending with its reason:
 
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
-  scripts/check_ir_shift.tcl stands in. The routing check was run again on the release 1.3 database with
-  the same result, and its configuration still has one power workload.
-- check_clocks, on the layout of the current main (trial 3 of the power recovery, not a release): the
-  input of G0's trunk end has 0.525 ns of clock-path transition at the slow corner against 0.30 ns, since
-  the trunk left TopMetal1 for Metal4 in a strap gap that holds more clock nets than fit. Insertion and
-  skew pass. Func setup on the same layout is +0.085 ns, under the 0.1 ns margin of the ECO, though the
-  sign-off's own bar is 0. Both are to be mended before release 1.5 (runs/power_recovery.rst, next steps).
+  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.5 run with the same
+  result: the routing check still counts the bond pads, and the configuration still has one power
+  workload.
 
-Known weakness: the detailed route and the ECO crowd the TopMetal1 strap gaps where the pilot loop's nets
-cross tap bank 0. Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts,
-which the electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a
-wire of the minimum width with its spacing takes two; on the placement of release 1.4 that routed clean
-in 13 iterations and its ECO left no router violation (runs/clock_trials.rst, attempt 20). That setting came after release 1.4 and has not
-been through a release run. Trial 0 of the power recovery took it through the electrical stage at 12
-threads: 13 iterations, no router violation after the ECO, setup +0.075 ns (release 1.4: +0.106 ns).
+Known weaknesses:
 
-`signoff run signoff/demod_chip.toml --release` was not run on the release 1.4 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
+- The detailed route crowds the TopMetal1 strap gaps where the pilot loop's nets cross tap bank 0.
+  Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts, which the
+  electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a wire of
+  the minimum width with its spacing takes two; release 1.5 routed clean in 12 iterations and its ECO
+  left no router violation.
+- The ECO alone left release 1.5 at +0.040 ns of setup, under the 0.1 ns margin, on a lane 2 multiplier
+  path whose last gate (an sg13g2_xnor2_1, the kit's only size) drove 60 fF at 0.796 ns of transition,
+  just under the 0.8 ns bar of the ECO's slow-driver step; the electrical stage's load-pin buffer took it
+  to +0.130 ns. The margin after the ECO therefore rests on the electrical stage on this layout.
+- Func clock skew is 0.542 ns at the slow corner on the final layout, under the 0.6 ns limit but over the
+  0.50 ns that the global route aims at (0.476 ns there).
+- Mutant 20, a clock gate enable held at 1 (the symbol buffer's read gate), survives, since a gate held
+  open changes power and not function, which the locked bench cannot see; survivors are listed in
+  runs/release_1.5.rst.
+
+`signoff run signoff/demod_chip.toml --release` was not run on the release 1.5 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
