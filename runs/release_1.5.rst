@@ -198,6 +198,48 @@ Sign-off command
      - open ('tool:' row)
      - the 60 TopMetal2 bond pads counted as signal nets above TopMetal1
 
+The command's own lines, without its notes (the build folder's path shortened to ``build``):
+
+.. code-block:: text
+
+   signoff 1.6d: demod_chip (block, ihp-sg13g2); logs in build/signoff/demod_chip
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  placement    3 of 3 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  antenna      1 of 1 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 71 s
+   PASS  bench        17 of 17 items passed, 74 s
+   PASS  grid         11 of 11 items passed, 79 s
+   PASS  crossings    18 of 18 items passed, 81 s
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  electrical   37 of 37 items passed, 92 s
+   PASS  corners      18 of 18 items passed, 95 s
+   PASS  slack        84 of 84 items passed, 101 s
+   PASS  constrained  33 of 33 items passed, 151 s
+   PASS  clocks       32 of 32 items passed, 151 s
+   PASS  sdc          44 of 44 items passed, 151 s
+   PASS  exceptions   3 of 3 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  power        5 of 5 items passed, 486 s
+   OPEN  routing      5 of 6 items passed, 500 s
+   PASS  macros       19 of 19 items passed, 505 s
+   PASS  ir           2 of 2 items passed, 577 s
+   PASS  gatesim      24 of 24 items passed, 583 s
+   PASS  rtl          6 of 6 items passed, 632 s
+   PASS  mutants      2 of 2 items passed, 665 s
+   PASS  lvs          25 of 25 items passed, 1029 s
+   PASS  drc          3 of 3 items passed, 2046 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_eq_cycles_per_chip=16 synth_cells=46986 die_area_um2=5.1438e+06 core_area_um2=2.3785e+06 cell_area_um2=9.4541e+05 wire_length_um=3.772e+06 power_mw=55.087 period_ns=8.333 setup_slack_ns=0.13033 hold_slack_ns=0.10065 timed_endpoints=86392 exceptions=21 excepted_endpoints=27532 max_delays_ns=8 multicycles=9 core_power_mw=34.886
+   SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
 The last line: ``SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable:
 frozen, rebuilt, levels, faults, record``.
 ``signoff run --release`` was not run on this build.
