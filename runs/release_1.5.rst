@@ -242,7 +242,10 @@ The command's own lines, without its notes (the build folder's path shortened to
 
 The last line: ``SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable:
 frozen, rebuilt, levels, faults, record``.
-``signoff run --release`` was not run on this build.
+``signoff run signoff/demod_chip.toml --release``, run afterwards on the same build in its own
+``--out`` folder, ended ``SIGNOFF FAIL demod_chip (not signed off): 29 passed; failed: routing; not
+applicable: frozen, rebuilt, levels, faults``: the release bars fail every open item, and the routing
+'tool:' row is the only one; its record check passed 18 of 18 items.
 
 .. list-table:: Worst setup and hold of each mode at the sign-off (slack check)
    :header-rows: 1

@@ -101,7 +101,7 @@ Known weaknesses:
   open changes power and not function, which the locked bench cannot see; survivors are listed in
   runs/release_1.5.rst.
 
-`signoff run signoff/demod_chip.toml --release` was not run on the release 1.5 build; on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
+`signoff run signoff/demod_chip.toml --release` on the release 1.5 build ended SIGNOFF FAIL with only the routing row failing and its record check passing 18 of 18 (runs/release_1.5.rst); on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
