@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci-flow
 
 # physical flow
-FLOW_THREADS ?= 8
+# pinned: the router's result follows the thread count, and a metal-only ECO needs its base rebuilt exactly
+override FLOW_THREADS := 12
 RTL_FILE_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/demod_chip_flow.sdc
 FLOW_BUILD := build/flow
@@ -104,6 +105,7 @@ include scripts/checks.mk
 include scripts/bist.mk
 include scripts/picture.mk
 include scripts/power.mk
+include scripts/revision_b.mk
 -include flow/backend.mk
 
 # function and model

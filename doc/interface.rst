@@ -274,6 +274,17 @@ A write to a read-only register is ignored.
      - RO
      - 0
      - bits 23 to 8 of the last pilot symbol, Q
+   * - 0x1C
+     - REVISION
+     - RO
+     - 0x0001
+     - bits 3 to 0 metal revision, 1 in revision B
+   * - 0x1D
+     - DROP_COUNT
+     - RO
+     - 0
+     - bits 7 to 0 sample pairs dropped by the full FIFO since the datapath reset, saturating at 255
+       (revision B)
    * - 0x20 to 0x2F
      - CODE_ENTRY_0 to 15
      - RW
@@ -285,7 +296,16 @@ channel.
 The NCO frequency is signed, in units of 2^-24 of the sample rate per sample.
 Reading NCO_FREQ_LO and NCO_FREQ_HI returns the frequency in use, including the carrier loop's steps.
 A write to NCO_FREQ_LO is held and takes effect, with bits 23 to 16, when NCO_FREQ_HI is written.
-The PERF registers and BLOCK_COUNT are cleared by the datapath reset.
+The PERF registers and BLOCK_COUNT are cleared by the datapath reset, and so is DROP_COUNT in revision B.
+
+REVISION and DROP_COUNT were added in revision B, a change of the metal layers alone.
+In revision A both addresses are unlisted and read 0, so REVISION tells the two revisions apart.
+A dropped pair is one sample of both antennas, that is half a chip, and the chip labels then lag the
+transmitted timing by half a chip for each pair.
+A host that reads an even DROP_COUNT below 255 after an overflow writes CHIP_SLIP with minus half of it
+to bring the labels back.
+DROP_COUNT counts every dropped pair while ``adc_clk`` stays below 60 MHz, since each drop must reach the
+core at least two core cycles after the previous one.
 
 Tap access port
 ---------------
@@ -365,7 +385,11 @@ Where requests meet
    * - SCR_CODE or SCR_PHASE write while the datapath runs
      - the start state is computed again, and acts at the next datapath reset
    * - FIFO full
-     - the new sample pair is dropped, STATUS.FIFO_OVERFLOW set
+     - the new sample pair is dropped, STATUS.FIFO_OVERFLOW set, and in revision B DROP_COUNT counts it
+   * - pair dropped while the datapath reset is asserted, from its first cycle on (revision B)
+     - not counted, so DROP_COUNT reads 0 after the reset, while STATUS.FIFO_OVERFLOW stays set
+   * - pair dropped in the cycle in which a DROP_COUNT read takes its value (revision B)
+     - counted, and the read returns the count with or without it, while every later read includes it
    * - FIFO empty
      - the datapath waits for the next pair
    * - more than 256 symbols in one block
