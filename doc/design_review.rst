@@ -507,3 +507,145 @@ its subtree.
        registers still load only under their own conditions.
      - the locked testbench on the changed RTL (17 of 17), and a trace of every gated register group on
        the old and new RTL, identical in all 12 runs; on the netlists, the gatesim check of release 1.5 (24 of 24)
+
+Release 1.6 and 1.7 plan
+------------------------
+
+The plan to put spare cells into the base layers (release 1.6) and to make revision B, the REVISION and
+DROP_COUNT registers, as a metal-only ECO on them (release 1.7) was read twice before the pool was built.
+A first reading checked it against the requirements, the release 1.5 record, the specification, the
+register file and front end RTL, the flow's clock tree and ECO scripts and the sign-off command's
+description of its frozen, equivalence and ECO notes (EC-1 to EC-5).
+A second reading took the requirements, the specification's spare and revision B sections and the
+plan with the first findings fixed, and worked through an ECO flop's clock and reset in every mode, the
+tied spares in the equivalence and structure checks, the count at the datapath reset and at saturation,
+the farthest spare at the slow corner, the frozen table and the digest of the base (EC-6 to EC-11).
+The other cases passed: in test modes the datapath reset is ``rst_n``, which the capture bench holds low
+before it shifts, and the BIST holds the datapath in reset, so DROP_COUNT starts from 0 in both; the
+RTL's gate has SCE on ``scan_en`` and the ECO ties it low, which are equal with ``scan_en`` held at 0; the
+structure check judges constant outputs and unread inputs only at ports, so open spare outputs pass;
+the path from ``fifo_overflow`` (G0) to a G3 gate enable has a half cycle of 20 ns in the test modes and
+7.4 ns of slack in func; a drop on the edge that releases the reset is not counted and the next one is;
+the count holds at 255; a read in the cycle of a drop returns the old count; ``fifo_overflow`` has two
+loads and the nets of the datapath reset tree within 203 um of the register file clusters can take the
+new reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - Each spare gate's output was to drive its cluster's flops directly while the tree balanced the
+       gate's clock pin as a leaf. An ``sg13g2_slgcp_1`` into four flop clock pins and 10 fF takes
+       0.245 ns at the slow corner, so a gate on a sink later than 2.48 ns (release 1.5 func sinks span
+       2.128 to 2.670 ns) puts its flops up to 0.79 ns from the earliest sink, over the 0.6 ns skew limit.
+       Eight DROP_COUNT flops on one gate (about 34 fF) would see 0.23 ns of clock pin transition, over
+       150 ps.
+     - serious
+     - The tree builds a spare gate as every clock gate, with its buffer after the gate counted in the
+       pool, and the spare flops are clock sinks in check_clocks from the first global route trial.
+     - check_clocks on the global route trial and on both release builds; the clock pin slew of the
+       sign-off on release 1.7
+   * - EC-2
+     - ``fifo_overflow`` gains the counter as a load, and a net that runs on Metal5 would lose its Metal5
+       and Via4 shapes if it were routed again whole on Metal1 to Metal4, so the frozen layers would fail;
+       lowering the top layer on a routed database stops at the old guides.
+     - serious
+     - A changed net keeps every wire it has, held in place, and only its new branch is routed, from a
+       point of the net on Metal4 or below; each changed net's layers are listed before binding, and the
+       frozen check runs on the trial copy.
+     - frozen check of the ECO configuration on the trial and on release 1.7
+   * - EC-3
+     - The pool had no antenna diode, and base_layers forbids adding one. A ``nand2_1`` input
+       (0.2418 um2 of gate) at the ratio of 200 takes about 230 um of minimum-width wire before its
+       driver joins; release 1.5's route needed diodes for 30 violations.
+     - serious
+     - Two ``sg13g2_antennanp`` in every cluster, tied like the other spare inputs, for the ECO to bind.
+     - antenna check of release 1.7
+   * - EC-4
+     - About 1% of the standard-cell area is 9,454 um2 of placed cells or 18,301 um2 of rows, while the
+       cell area goal leaves 10,616 um2 over release 1.5 (945,413 um2) and its first build read
+       947,445 um2, so the pool and its gate buffers would break the goal.
+     - serious
+     - The goal stays, and the pool with its ties, diodes and gate buffers takes at most about
+       5,000 um2 (4,953 um2 in the specification's table).
+     - goals of the release 1.6 run
+   * - EC-5
+     - make signoff of release 1.7 rebuilds the base, and the frozen check compares the ECO with that
+       rebuild only. The Makefile's thread count defaulted to 8 while the releases ran at 12, and a
+       single stitching swap moved release 1.5's build from global placement on, so a base that is no
+       longer release 1.6 would still pass.
+     - serious
+     - The thread count is pinned in the Makefile at 12; release 1.6's record keeps digests of its DEF
+       components and GDS shapes by layer (scripts/base_digest.py), and make signoff compares the rebuilt
+       base with them before the ECO and fails on a difference.
+     - the digest step of make signoff on release 1.7; ``tests/checks/base_digest_selftest.sh`` (a
+       moved cell and a removed Metal5 shape fail)
+   * - EC-6
+     - The second register file cluster stands where 22 of its 32 nearest sinks are on G2 and 10 on G3,
+       so the vote hung its gate on G2. Revision B needs eight flops, both register file clusters, and the
+       RTL clocks the counter on G3. While ``test_mode`` is 1, G3 is the inverted clock and G2 is not, so
+       four of the bits would differ from the RTL in clock edge, and the carry from bit 3 into bit 4 would
+       become a half-cycle crossing in shift and capture.
+     - serious
+     - A control unit's cluster goes on the group of most of that unit's registers (G3 for the register
+       file and the reset synchronizers). The ECO binds a register only to a spare flop on that
+       register's group, and the spares report lists each cluster's group.
+     - the spares report of the release 1.6 build; the equivalence of release 1.7 with ``test_mode``
+       free
+   * - EC-7
+     - The mix did not follow the sizing step: revision B's change mapped onto the spare types takes 45
+       gates (15 inverters, 8 ``a21oi``, 8 ``nor2``, 6 ``nand2``, 4 ``xor2``, 3 ``xnor2``, 1 ``o21ai``), and
+       the two register file clusters held 30, with 6 inverters and 4 each of ``a21oi``, ``nor2`` and
+       ``nand2``. Even with the SPI cluster and the nearest grid cluster the pool was 3 inverters short,
+       and no ``a21oi`` or ``nor2`` was left near the register file for the usual fixes.
+     - serious
+     - The mix is set from the sizing step: 3 flops, 6 inverters, 3 ``nor2`` and 3 ``a21oi`` a cluster,
+       so that the two register file clusters and the SPI cluster hold revision B, and the grid cluster
+       131 um east of them holds a full mix for the fixes. Ten clusters take 4,953 um2 with their gate
+       buffers.
+     - ``make spare-sizing``; the spare count by type in the release 1.6 record
+   * - EC-8
+     - When a spare input moves off its tie, the tie net's routed wire still lands on that pin, and with
+       every wire of a changed net held in place the new net shorts to logic 0. The same happens where
+       the new terms enter the read value: the existing net that loses the read word's load keeps its
+       wire on that pin.
+     - serious
+     - A net that loses a pin loses its wire back to its last branch point, and each removed segment's
+       layers are listed before binding and must be Metal1 to Metal4. Routing, DRC and LVS run on the
+       trial copy.
+     - DRC and LVS of release 1.7 and of its trial copy
+   * - EC-9
+     - The north-east tile was dropped at 29% cover although it holds 7,886 cells (the kept south-west
+       tile 7,019), so a cell at (1901, 1782) was 1,056 um from its nearest cluster. With the flow's own
+       wire values (0.44 ohm/um, 0.180 fF/um and 1.12 times that at the slow corner) an ``a21oi_1`` reaches
+       the 2.507 ns Liberty limit at about 957 um, and the reach was computed with the platform's lower
+       capacitance, which hid the case.
+     - serious
+     - The reach is taken with the flow's wire values, every tile covered by 25% or more keeps a cluster,
+       and the specification states the reach and the worst distance.
+     - ``make spare-reach``; the spares report of the release 1.6 build
+   * - EC-10
+     - The ECO's masks were never compared with release 1.6: the frozen check reads the DEF's wires and
+       fill, the metal, Activ and GatPoly fill is written into the GDS only, and the digest step runs only
+       on the rebuilt base. Its records also hold cell and via names, so a renamed via cell would read as
+       a changed mask.
+     - serious
+     - make signoff compares the ECO's final GDS with release 1.6 by layer as a flattened XOR: every
+       layer but Metal1 to Metal4, Via1 to Via3 and their fill must be unchanged. The record lists the
+       masks that changed. The base digest stays as it is, since a rebuilt base must equal the release
+       exactly, names too.
+     - the mask comparison step of make signoff on release 1.7
+   * - EC-11
+     - The nets_rerouted figure counts every net whose shapes differ, tie nets that lose pins (about one
+       for every 8 moved inputs) and nets that lose a load among them, so a goal set from the patch's
+       count of changed nets alone would fail.
+     - minor
+     - The goal is counted from the binding list: new nets, nets that gain a branch and nets that lose a
+       pin.
+     - the nets_rerouted goal of the ECO configuration on release 1.7

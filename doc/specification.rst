@@ -1492,6 +1492,247 @@ At 1.2 V the functional peak of trial 0 draws about 59 mA, about 10 mA for each 
 release 1.5 about 46 mA, about 8 mA for each.
 The grid is sized from these estimates, and sign-off measures the drop from the activity of both runs.
 
+Spare cells
+-----------
+
+The base layers hold a pool of spare cells, so that a functional change after the base masks are made
+can be built by a metal-only ECO, which keeps every cell in its place and changes only wiring.
+The pool is sized for revision B (Revision B and the metal-only ECO) and for the usual small fixes: an
+inverted or swapped enable, a gate added to a condition, a buffer on a slow net, a changed reset value and
+one more register bit.
+
+Sizing
+~~~~~~
+
+Revision B's change alone, mapped by Yosys onto the spare types only (``make spare-sizing``), needs the
+cells below, all within reach of the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Revision B
+     - Three clusters at the register file and SPI slave
+   * - ``sg13g2_sdfrbpq_1``
+     - 8
+     - 9
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 3
+   * - ``sg13g2_inv_1``
+     - 15
+     - 18
+   * - ``sg13g2_nand2_1``
+     - 6
+     - 6
+   * - ``sg13g2_nor2_1``
+     - 8
+     - 9
+   * - ``sg13g2_a21oi_1``
+     - 8
+     - 9
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 4 and 3
+     - 6 and 3
+   * - ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - 0
+     - 3 each
+
+The three clusters hold revision B with a flop, three inverters and a few gates left, and the grid cluster
+east of the register file, 131 um from the first of them, holds a full mix for the usual fixes.
+A fix needs at most one inverter, one or two gates and a flop with its counter or compare gates, so a
+cluster serves one fix and the pool ten.
+
+Cluster
+~~~~~~~
+
+Every cluster has the same mix, 34 cells and 471.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - register bits, with reset; never in a scan chain
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate of the cluster's flops
+   * - ``sg13g2_inv_1``
+     - 6
+     - inversions and polarity fixes
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 and 3
+     - conditions and decodes
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 3 and 1
+     - merging a term into an existing value
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2 and 1
+     - counter bits and compares
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a changed reset value
+   * - ``sg13g2_buf_4``
+     - 1
+     - a buffer on a slow or long new net
+   * - ``sg13g2_antennanp``
+     - 2
+     - diodes for new nets that break the antenna ratio
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 7 and 1
+     - the ties of every spare input
+
+Every input of a spare is tied, and every output is left open.
+D, SCD and SCE of the flops, every gate input, the diodes and the clock gate's GATE and SCE are tied low,
+and the flops' RESET_B high.
+A tie cell drives at most 8 inputs, which is the kit's fanout limit, and the diodes are not counted.
+The combinational spares, the ties and the tie nets are dont_touch, so that no repair buffers, sizes or
+removes them.
+The flops and the clock gate are left free, since the tree builder must insert the gate's buffer.
+
+Clock
+~~~~~
+
+Each cluster's clock gate has its CLK pin on a clk_core group tree, and the tree builds it as every clock
+gate, with one ``sg13g2_buf_8`` beside it that drives the three flops.
+That buffer belongs to the pool.
+A cluster in a control unit goes on the group of most of that unit's registers (G3 for the register file
+and the reset synchronizers), so that a register of revision B keeps the clock edge of the RTL in every
+mode.
+The SPI slave's registers are on clk_spi, so its cluster, like a grid cluster, goes on the group of most
+of the 32 clk_core sinks nearest it.
+An ECO binds a register only to a spare flop on that register's group.
+The spare flops are clock sinks of their group, balanced within its skew in every mode, and their clock
+pin slew stays under 150 ps once an ECO loads them.
+While GATE and SCE are tied low the gate passes no edge, so the pool draws no clock power beyond the
+gate's own CLK pin and the branch to it.
+The timer carries no clock through a gate held shut, so the project's clock check (scripts/check_clocks.tcl)
+times the spare gates with a case of 1 on GATE, as an ECO that enables them will clock their flops.
+An ECO ties the enable to 1 or to its condition, and SCE to ``scan_en`` only if the new flops are to
+shift, which they are not in revision B.
+
+The pool's own power is estimated from the typical Liberty before the build.
+Each gate's CLK pin takes about 0.0146 pJ a cycle, 1.75 uW at 120 MHz, and its branch of about 20 fF
+another 3.5 uW, so the ten gates draw about 0.05 mW.
+The pool's leakage is below 0.1 uW.
+
+Placement and size
+~~~~~~~~~~~~~~~~~~
+
+The pool is placed by the flow's spares stage, between detailed placement and the clock tree.
+The stage finds its targets by query:
+
+* a grid of 3 by 2 tiles over the core, with a cluster at the centre of the standard cells of each tile
+  that they cover by at least 25%;
+* two clusters in the register file, one in the SPI slave and one at the core and ADC reset
+  synchronizers, at the centres of their cells cut by location.
+
+Each cell of a cluster takes the free sites nearest its target, and no placed cell moves.
+The weakest spares (``nor2_1``, ``a21oi_1`` and ``xor2_1``) drive 360 um of wire to a flop input within
+1.0 ns of transition at the slow corner, and 940 um within the Liberty limit of 2.507 ns, with the flow's
+wire values (``make spare-reach``); ``buf_4`` drives 2,620 um within 1.0 ns.
+The paths of revision B have 6.75 ns of setup slack with short wires, so transition and not delay sets
+the reach, and a new net longer than 360 um is driven through the cluster's ``buf_4``.
+The farthest standard cell from its nearest cluster, the clock wrapper's inverter in the north-west
+corner, is 704 um away (spares report of the stage).
+On the release 1.5 placement all six tiles are kept (the north-east one, of the despreading buffers and
+the formatter, is covered by 28%), which gives 10 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - One cluster
+     - 34
+     - 471.7
+   * - Ten clusters
+     - 340
+     - 4,717
+   * - Gate buffers of the tree (``sg13g2_buf_8``)
+     - 10
+     - 236
+   * - Pool
+     - 350
+     - 4,953
+
+Release 1.5 reads 945,413 um2 of cells and its first build 947,445 um2, so the pool keeps the cell area
+under the release's goal of 956,029 um2 with about 3,600 um2 to spare for the flow's own variation.
+
+Revision B and the metal-only ECO
+---------------------------------
+
+Revision B adds two read-only registers, REVISION and DROP_COUNT, and changes nothing else that a user
+sees (Hassaleh-DEMOD interface, Register map).
+It is made as a metal-only ECO on the spare cells of release 1.6, so its base layers are those of
+revision A.
+
+Function
+~~~~~~~~
+
+DROP_COUNT counts the sample pairs that the full input FIFO dropped since the datapath reset, and stops
+at 255.
+It counts the one-cycle ``fifo_overflow`` event that the FIFO's toggle synchronizer gives in clk_core, in
+an 8-bit counter (``rf_drop_counter``) of the register file on the G3 tree, behind its own clock gate,
+which is enabled by the event while the count is below 255.
+The datapath reset clears it asynchronously, as it clears the PERF registers and BLOCK_COUNT, and a pair
+dropped while that reset is asserted is not counted.
+While ``test_mode`` is 1 that reset is ``rst_n``, and the BIST holds it, so the count is 0 after a BIST run.
+A toggle is counted only if it reaches clk_core at least two core cycles after the one before it, and the
+crossing is bounded at 8 ns, so the count is exact for every ``adc_clk`` rate up to 60 MHz; the FIFO
+drops at most one pair for each ``adc_clk`` period.
+REVISION is a constant, so it adds only read-mux terms.
+Both addresses read 0 in revision A, so the new terms are ORed into the read value of bits 7 to 0 at
+0x1C and 0x1D.
+The read word register loads the read value in the cycle after a read request and holds otherwise
+(D = read_stage ? read_value : read_word), so in the netlist the terms enter each of its bits 7 to 0 as
+D_new = D_old | (read_stage & term).
+
+Method
+~~~~~~
+
+The base's RTL, bench, constraints and flow scripts stay as they are, so make rebuilds release 1.6's
+database exactly at the pinned thread count.
+Revision B is kept as patches to the RTL and the bench, which make applies to a copy; the copy is
+synthesized by the flow's synthesis for the equivalence, and simulated by the bench.
+
+The ECO stage runs on a copy of the routed release 1.6 database:
+
+#. The new registers and the changed read path are found in the revision B netlist by the register names
+   that synthesis keeps, and their fan-in cones are mapped onto the spare types.
+#. Each new cell is bound to a free spare of its type nearest its connections, a register only to a spare
+   flop on its own group's tree, and the spare's pins move off their ties onto the new nets.
+   No cell is added, removed or moved.
+#. A changed net keeps every wire that it has, held in place, and gets only its new branch, routed from a
+   point of the net on Metal4 or below.
+   A long net can run on Metal5, and routing one again whole would change the frozen layers, so each
+   changed net's layers are listed before binding.
+   A net that loses a pin (a tie net, or the old D net of a read word bit) loses its wire back to its
+   last branch point, and the removed segments must lie on Metal1 to Metal4.
+#. New nets that break the antenna rule get the pool's diodes.
+#. The changed layers are filled again, and the GDS and views are written.
+
+make signoff compares the rebuilt base with the digests of release 1.6 (its DEF components with their
+places, and the GDS shapes and cell placements of each layer, by scripts/base_digest.py) before the ECO
+starts, and fails when they differ, since the frozen check compares the ECO only with the base that make
+has just built.
+The frozen check reads the DEF's wires and fill, and the fill of the metal, Activ and GatPoly layers is
+written into the GDS alone, so make signoff also compares the ECO's GDS with release 1.6's by layer, as a
+flattened XOR: every layer but Metal1 to Metal4, Via1 to Via3 and their fill must be unchanged.
+The ECO's own sign-off configuration includes the same limits, keeps the base layers, ports, pins, pin
+order and outline, and the layers Via4 to TopMetal2, so that at most Metal1 to Metal4 and Via1 to Via3
+change.
+Its goal on ``nets_rerouted`` is counted from the binding list: new nets, nets that gain a branch and
+nets that lose a pin.
+
+
 Budgets
 -------
 

@@ -7,7 +7,7 @@ VIEW_TECH_LEF = $(shell sed -n -E 's/^set orfs\(TECH_LEF\) \{(.*)\}$$/\1/p' $(FL
 VIEW_CELL_LEFS = $(shell sed -n -E 's/^set orfs\((SC_LEF|ADDITIONAL_LEFS)\) \{(.*)\}$$/\2/p' $(FLOW_VIEWS))
 BACKEND_COMMON := $(STAGE_COMMON) flow/clock_network.tcl flow/fanout_trees.tcl
 
-.PHONY: cts global-route route eco electrical finish gds do-gds
+.PHONY: spares cts global-route route eco electrical finish gds do-gds
 
 # the clock report of a stage reads the func and shift constraints, one mode and corner per session
 CLOCK_REPORT_INPUTS := flow/clock_report.tcl constraints/demod_chip_func.sdc constraints/demod_chip_shift.sdc \
@@ -15,8 +15,12 @@ CLOCK_REPORT_INPUTS := flow/clock_report.tcl constraints/demod_chip_func.sdc con
 CLOCK_REPORT = CLOCK_REPORT_DB=$(FLOW_BUILD)/db/$(1).odb CLOCK_REPORT_STAGE=$(1) $(OPENROAD) flow/clock_report.tcl
 CLOCK_PARTS = $(FLOW_BUILD)/reports/$(1)_clock_parts_func.txt $(FLOW_BUILD)/reports/$(1)_clock_parts_shift.txt
 
-cts: place
-	@$(STAGE) cts --inputs $(call STAMP,place) flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON) $(CLOCK_REPORT_INPUTS) \
+spares: place
+	@$(STAGE) spares --inputs $(call STAMP,place) flow/spares.tcl $(BACKEND_COMMON) \
+	  --outputs $(FLOW_BUILD)/db/spares.odb $(FLOW_BUILD)/reports/spares.txt -- $(OPENROAD) flow/spares.tcl
+
+cts: spares
+	@$(STAGE) cts --inputs $(call STAMP,spares) flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON) $(CLOCK_REPORT_INPUTS) \
 	  --outputs $(FLOW_BUILD)/db/cts.odb $(call CLOCK_PARTS,cts) \
 	  -- bash -c "$(OPENROAD) flow/cts.tcl && $(call CLOCK_REPORT,cts)"
 
@@ -114,6 +118,7 @@ signoff: export ECO_GATE = off
 signoff:
 	@scripts/ci_steps.sh \
 	  layout "$(MAKE) --no-print-directory gds views chain-description" \
+	  base-digest "$(MAKE) --no-print-directory base-digest" \
 	  signoff "$(MAKE) --no-print-directory signoff-command" \
 	  bist-sim "$(MAKE) --no-print-directory bist-sim" \
 	  scan-sim "$(MAKE) --no-print-directory scan-sim-final" \

@@ -15,6 +15,7 @@ if {[info exists ::env(CLOCK_REPORT_SESSION)]} {
   }
   set ::clock_tree_built 1
   read_sdc constraints/demod_chip_$mode.sdc
+  time_spare_gates
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   info default corner_rc scenes scales
   corner_rc [list [sta::cmd_scene] [dict get $scales $corner]]

@@ -133,6 +133,11 @@ proc split_gate {gate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [[$gate findITerm GCLK] getNet]
+
+  # a spare gate keeps its flops together, and its enable and scan enable are dont_touch tie nets
+  if {[string match spare_* [$gate getName]]} {
+    return [list $gate]
+  }
   set by_region {}
   foreach iterm [load_iterms $net] {
     set item [tree_item $iterm 0]

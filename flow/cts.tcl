@@ -4,7 +4,7 @@ source flow/fanout_trees.tcl
 source flow/clock_tree.tcl
 
 # the trees are built before the flow constraints are read, with no clock defined
-read_db $db_dir/placed.odb
+read_db $db_dir/spares.odb
 read_timing_views
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 corner_rc
@@ -259,6 +259,7 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 set_wire_rc -clock -layer Metal5
 read_sdc $::env(FLOW_SDC)
+time_spare_gates
 set ::clock_root_nets [clock_roots]
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_clock_tree_built.txt

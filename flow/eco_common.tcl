@@ -230,6 +230,7 @@ proc legalize_and_route {masters report_prefix} {
   }
   set antennas [check_antennas -report_file ${report_prefix}_antennas.txt]
   global_connect
+  keep_spares
   return [list [llength $touched_cells] [llength $touched_nets] [drt::detailed_route_num_drvs] $antennas $round]
 }
 

@@ -15,10 +15,39 @@ proc read_timing_views {} {
   }
 }
 
+# spare clock gates are timed as enabled
+# Their GATE pins are tied low, and the timer carries no clock through a gate held shut, so the clock
+# balance and the reports would leave the spare flops out and keep them early. A case of 1 on GATE times
+# them as an ECO that enables them will clock them (STA-1521 notes that the tie says 0).
+proc time_spare_gates {} {
+  set gates [get_cells -quiet spare_*_gate]
+  if {[llength $gates] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $gates -filter "name == GATE"]
+  }
+}
+
+# spare cells but the flops and the clock gates stay dont_touch, with their tie nets, so that no repair
+# buffers, sizes or removes them; the ECO rounds lift every dont_touch for their antenna repair
+proc keep_spares {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && ![string match *dfrbp* $master] && ![string match *slgcp* $master]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_net_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 proc open_stage {name} {
   read_db $::db_dir/$name.odb
   read_timing_views
   read_sdc $::env(FLOW_SDC)
+  time_spare_gates
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   corner_rc
 }
@@ -136,6 +165,7 @@ proc open_scenes {db_name spef_name} {
   foreach mode $::timing_modes {
     set_mode $mode
     read_sdc -mode $mode constraints/demod_chip_$mode.sdc
+    time_spare_gates
     # the sign-off's fanout limit on IHP
     set_max_fanout 8 [current_design]
   }

@@ -104,6 +104,22 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # timing after placement
 set timing_corner slow
 
+# spare cells: the mix of one cluster, a grid over the standard-cell area and the control units
+# The grid cell is a tile of the core, kept where standard cells cover at least spare_tile_cover of it.
+# Each control unit, by name and cell pattern, gets clusters at the centres of its cells, cut by location,
+# on the group tree of most of its registers.
+set spare_mix {
+  sg13g2_sdfrbpq_1 3 sg13g2_inv_1 6 sg13g2_nand2_1 2 sg13g2_nor2_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_antennanp 2
+}
+set spare_gate sg13g2_slgcp_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_tiles {3 2}
+set spare_tile_cover 0.25
+set spare_control {rf u_core/u_rf/* 2 spi u_core/u_rf/u_spi.* 1 reset u_core/u_crt/u_*_reset.* 1}
+
 # scan hooks, sourced when present
 set scan_swap_script scripts/scan_swap.tcl
 set scan_stitch_script scripts/scan_stitch.tcl

@@ -121,6 +121,11 @@ proc measure {mode corner} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
+  # spare clock gates are timed as enabled, as in the flow (flow/load.tcl)
+  set spare_gates [get_cells -quiet spare_*_gate]
+  time_spare_gates
+  record spare_gates [llength $spare_gates]
+
   # clock-path transition limits as the timer holds them
   set written $::work_dir/${mode}_$corner.sdc
   write_sdc $written
@@ -487,6 +492,9 @@ foreach corner $corners {
         clocks {
           set mode_clocks [lindex $entry 1]
         }
+        spare_gates {
+          set spare_gate_count [lindex $entry 1]
+        }
         limits {
           set limits [lindex $entry 1]
         }
@@ -574,6 +582,9 @@ set header [list "clock insertion from the pad and skew by pad edge, late arriva
   "pad out and gate out are the slowest clock pad and clock gate outputs, which the limit is derived from"]
 foreach corner $corners {
   lappend header "parasitics at $corner: $used([lindex $modes 0],$corner)"
+}
+if {[info exists spare_gate_count]} {
+  lappend header "spare clock gates timed as enabled: $spare_gate_count"
 }
 foreach line [concat $header {""} $lines {""} $slew_lines] {
   puts $line

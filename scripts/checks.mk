@@ -3,7 +3,8 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_JOBS ?= 4
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks check-clocks check-clocks-gr check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift checks-selftest
+.PHONY: checks check-clocks check-clocks-gr check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift checks-selftest \
+  base-digest base-digest-check
 
 checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-tm2 check-hold-buffers check-utilization check-reset-x check-ir-shift
@@ -36,6 +37,17 @@ check-ir-shift:
 	  --chains $(FLOW_BUILD)/reports/scan_chains.json --work $(IR_SHIFT_SIM) --no-capture
 	IR_VCD=$(IR_SHIFT_SIM)/shift.vcd openroad -no_init -no_splash -threads 4 -exit scripts/check_ir_shift.tcl
 
+# digests of the base layers, which a metal-only ECO must start from: DEF components and GDS shapes by layer
+BASE_DIGESTS ?= $(FLOW_BUILD)/results/demod_chip/base_digests.txt
+BASE_DIGESTS_RELEASED ?= eco/base_digests.txt
+base-digest:
+	$(CHECKS_PYTHON) scripts/base_digest.py $(FLOW_BUILD)/results/demod_chip/final.def \
+	  $(FLOW_BUILD)/results/demod_chip/final.gds --write $(BASE_DIGESTS)
+
+base-digest-check:
+	$(CHECKS_PYTHON) scripts/base_digest.py $(FLOW_BUILD)/results/demod_chip/final.def \
+	  $(FLOW_BUILD)/results/demod_chip/final.gds --check $(BASE_DIGESTS_RELEASED)
+
 # every check fails once on a bad input of its own
 checks-selftest:
 	@failed=""; \
@@ -45,5 +57,6 @@ checks-selftest:
 	$(CHECKS_PYTHON) scripts/check_utilization.py --selftest || failed="$$failed utilization"; \
 	scripts/check_reset_x.sh --selftest || failed="$$failed reset-x"; \
 	IR_VCD=$(IR_SHIFT_SIM)/shift.vcd tests/checks/check_ir_shift_selftest.sh || failed="$$failed ir-shift"; \
+	tests/checks/base_digest_selftest.sh || failed="$$failed base-digest"; \
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
 	echo "PASS checks-selftest"

@@ -19,7 +19,9 @@ UNITS = [
     ("u_core/u_rf/", "register file, SPI", (115, 45, 160)),
     ("u_core/u_crt/", "clocks, resets, test", (120, 70, 20)),
     ("u_core/u_mbist/", "memory BIST", (30, 200, 235)),
+    ("spare_", "spare cells", (200, 0, 60)),
 ]
+SPARE_UNIT = len(UNITS) - 1
 NO_UNIT = ("flow buffers, top level", (150, 150, 150))
 
 # leaf names that repair, clock tree, hold fixing, antenna repair and scan stitching give their cells
@@ -359,6 +361,21 @@ def classify(components, masters, scale, clock=False):
     return unit_boxes, macros, pads, covers, clock_boxes
 
 
+# spare cells that stand within reach of each other, as one box a cluster
+def cluster_boxes(boxes, reach):
+    clusters = []
+    for box in sorted(boxes):
+        for index, cluster in enumerate(clusters):
+            if box[0] <= cluster[2] + reach and box[2] >= cluster[0] - reach and \
+                    box[1] <= cluster[3] + reach and box[3] >= cluster[1] - reach:
+                clusters[index] = (min(box[0], cluster[0]), min(box[1], cluster[1]), max(box[2], cluster[2]),
+                                   max(box[3], cluster[3]))
+                break
+        else:
+            clusters.append(box)
+    return clusters
+
+
 def unit_of(name):
     if INSERTED.match(name.rsplit("/", 1)[-1]):
         return len(UNITS)
@@ -554,6 +571,12 @@ def draw(path, width, design, def_name, scale, die, core, unit_boxes, macros, pa
             canvas.blend(np.clip(canvas.coverage(boxes) * 2.0, 0.0, 1.0), colour)
     if clock and clock["cells"]:
         canvas.blend(np.clip(canvas.coverage(clock["cells"]) * 2.0, 0.0, 1.0), CLOCK_INK)
+
+    # a spare cluster is a few cells, so it is ringed to show at the scale of the die
+    ring = round(20 * scale)
+    for x0, y0, x1, y1 in cluster_boxes(unit_boxes[SPARE_UNIT], round(30 * scale)):
+        canvas.outline(canvas.to_pixels((x0 - ring, y0 - ring, x1 + ring, y1 + ring)), UNITS[SPARE_UNIT][2],
+                       max(1, int(round(width / 700.0))))
 
     # pad ring and macros
     thin = max(1, int(round(width / 1600.0)))
