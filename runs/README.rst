@@ -458,3 +458,21 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean; no slew, capacitance or fanout miss; power 55.09 mW, core 34.89 mW
      - 945,413 (cell_area_um2 of the command)
      - release_1.5.rst
+   * - spare pool trial 1, nine clusters of the first mix on release 1.5's placement, 8 and 12 threads
+     - GDS, sign-off command (SIGNOFF FAIL: a tie cell and its net shared a name; setup)
+     - -0.147
+     - -1.107
+     - +0.100 (fast)
+     - 0
+     - not reached (the netlist checks stopped on the name); with the nets renamed, structure, equiv, crossings and parasitics passed
+     - 
+     - spare_pool.rst
+   * - spare pool trial 2, ten clusters of the sized mix, 3 and 12 threads
+     - final database, project clock check (pass)
+     - +0.294
+     - 0
+     - +0.100 (fast)
+     - 0
+     - not run
+     - 
+     - spare_pool.rst
