@@ -12,7 +12,8 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The final run (runs/release_1.5.rst, commit 43a3ea8) is the latest run on a complete layout.
+The final run (runs/release_1.6.rst, commit ed6d2f0, revision A with the spare pool) is the latest run on a
+complete layout; tables that still give release 1.5 (runs/release_1.5.rst) say so.
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
 
@@ -28,7 +29,7 @@ The table gives the pads in order along each edge, west to east on the north and
 north on the east and west edges, with the centre of each bond pad from the lower left corner of the die.
 The positions are those of the final layout of release 1.1 (runs/release_1.1.rst), rounded to 1 um, and they
 are the same as in the first sign-off; the pad ring has not moved since, and the routing check of the
-final run (runs/release_1.5.rst) lists the bond pads at the same places.
+final run (runs/release_1.6.rst) lists the bond pads at the same places.
 
 .. csv-table:: Pads
    :header: Edge, Order, Pad, Direction, Cell, x (um), y (um)
@@ -142,7 +143,7 @@ Supplies
      -
 
 The core pads feed a ring on TopMetal1 and TopMetal2 around the core.
-The functional peak of 55.1 mW in the final run (runs/release_1.5.rst) is about 46 mA at 1.2 V, or
+The functional peak of 55.9 mW in the final run (runs/release_1.6.rst) is about 47 mA at 1.2 V, or
 about 8 mA for each VDD pad if the pads share it evenly; 5.4 mW of it is in the pads.
 The I/O supply current depends on the board load of the 12 outputs, which sign-off takes as 10 pF each.
 
@@ -218,7 +219,7 @@ the margins inside the chip.
      - take each byte at the rising edge of ``sym_clk``, within 15 ns of board skew and setup, with no hold
        after the edge
 
-.. list-table:: Output port slack, worst over the outputs, final run (runs/release_1.5.rst)
+.. list-table:: Output port slack, worst over the outputs, release 1.5 (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Mode
@@ -254,7 +255,7 @@ The slacks are those of the sign-off's slack check, whose output delays are the 
 The registers at the ports of each clock must also lie within the command's skew bound of each other
 (check clocks, port skew), and they did in every mode and corner of that run.
 
-.. list-table:: Port register skew, worst over the corners, final run (runs/release_1.5.rst)
+.. list-table:: Port register skew, worst over the corners, release 1.5 (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Clock
@@ -424,7 +425,8 @@ two cycles and removal at the missing edge.
 Scan test
 ---------
 
-Every flip-flop but one is on one of eight scan chains.
+Every flip-flop of the logic but one is on one of eight scan chains, and the 30 flops of the spare pool
+are on none.
 Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``sym_data[n]`` on the north edge, since the
 symbol port pads carry the scan outputs while ``test_mode`` is 1.
 The SPI frame guard stays off the chains, because its output clears the SPI bit counter and shift register.
@@ -435,6 +437,8 @@ The clk_adc and clk_spi flops form trees of their own, which shift on the edges 
 A chain passes a lockup latch wherever it goes from one clock tree to another, except from a falling to a
 rising tree, as the specification gives under Lockup latches.
 The SRAMs are outside the chains, and their wrappers hold every enable low while ``test_mode`` is 1.
+The spare flops have D, SCD and SCE tied low and their clock gate shut (specification, Spare cells), so
+they hold their power-up state in every mode and drive nothing.
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +448,11 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - Run
    * - Flops on the chains
      - 7,124, 8 chains of 890 to 891 flops, equal in length against 5%
-     - release 1.5 (runs/release_1.5.rst, commit 43a3ea8), chain description
+     - release 1.6 (runs/release_1.6.rst, commit ed6d2f0), chain description
    * - Lockup latches
      - 6, three from a rising to a falling tree and three between trees of one edge into or out of
        clk_adc and clk_spi. The three crossings from a falling to a rising tree take none.
-     - release 1.5, chain description
+     - release 1.6, chain description
    * - Shift clock
      - 25 MHz, 35.56 us for one chain load of 889 cycles
      -
@@ -465,7 +469,7 @@ The SRAMs are outside the chains, and their wrappers hold every enable low while
      - both pass in every chain: as many cycles as the chain has flops, 1,854 shift cycles; every flop at
        its loaded bit before the capture and every chain unloaded as its flops held them after it, some
        SRAM read registers unknown after the capture (16 to 64 a chain)
-     - release 1.5, scan-sim step of ``make signoff`` on its final database
+     - release 1.6, scan-sim step of ``make signoff`` on its final database
 
 The test sequence is:
 
@@ -508,10 +512,10 @@ The BIST overwrites every macro, so the tap coefficients must be loaded again af
      - Run
    * - Every bench run on the synthesized and the final netlist, BIST included
      - 24 of 24 pass
-     - final run (runs/release_1.5.rst), ``signoff`` gatesim
+     - final run (runs/release_1.6.rst), ``signoff`` gatesim
    * - BIST on the final netlist in the bist mode (scripts/bist_sim.py, ``make bist-sim``)
      - every macro passes, 9 of 9, BIST_DONE 0x1FF and BIST_FAIL 0, 23,075 cycles from the first macro access to the last
-     - final run (runs/release_1.5.rst), BIST simulation
+     - final run (runs/release_1.6.rst), BIST simulation
 
 Power
 -----
@@ -534,14 +538,14 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
      - Run
    * - Functional peak, data phase of the workload run
      - typical
-     - 55.1
+     - 55.9
      - 5.4
-     - final run (runs/release_1.5.rst), ``signoff`` power
+     - final run (runs/release_1.6.rst), ``signoff`` power
    * - Shift
      - typical
-     - 40.7
-     -
-     - final run (runs/release_1.5.rst), scripts/check_ir_shift.tcl
+     - 41.0
+     - 8.1
+     - final run (runs/release_1.6.rst), scripts/check_ir_shift.tcl
    * - Both
      - slow, fast
      - not measured
@@ -550,10 +554,10 @@ The SRAM share rests on the kit's typical SRAM Liberty, and no slow or fast powe
 
 The functional figure counts the data phase of the workload run, from 383,113 to 1,169,490 ns, and
 leaves out the register set-up over SPI ahead of it, in which the datapath is held in reset.
-In the final run (runs/release_1.5.rst) the functional 55.1 mW was 12.3 mW in the clock network,
+In the final run (runs/release_1.6.rst) the functional 55.9 mW was 13.0 mW in the clock network,
 14.1 mW in sequential cells, 8.6 mW in combinational cells, 14.8 mW in the SRAMs and 5.4 mW in the
-pads, with 14 uW of leakage; release 1.4 drew 71.0 mW in the same window, before the clock gates of
-release 1.5.
+pads, with 14 uW of leakage; the spare pool drew 0.018 mW of it, at the clock pins of its 10 gates.
+Release 1.5 drew 55.1 mW and release 1.4 71.0 mW in the same window, before the clock gates of release 1.5.
 The pad share of shift was 9.3 of 50.2 mW in release 1.1 and was not split out since.
 The specification's estimates were 70 mW for the functional peak and 10 to 15 mW for shift, which
 draws about three times its estimate, since every clock gate is open in shift.
@@ -577,17 +581,17 @@ Both leave out the current of the pads themselves, which the pad ring carries st
      - VSS drop
      - Run
    * - Functional peak
-     - 55.1
-     - 2.74 mV, 0.229%
-     - 3.19 mV, 0.266%
-     - final run (runs/release_1.5.rst), ``signoff`` ir
+     - 55.9
+     - 2.99 mV, 0.249%
+     - 2.69 mV, 0.224%
+     - final run (runs/release_1.6.rst), ``signoff`` ir
    * - Shift
-     - 40.7
-     - 1.45 mV, 0.121%
-     - 1.79 mV, 0.149%
-     - final run (runs/release_1.5.rst), scripts/check_ir_shift.tcl
+     - 41.0
+     - 1.54 mV, 0.128%
+     - 1.60 mV, 0.133%
+     - final run (runs/release_1.6.rst), scripts/check_ir_shift.tcl
 
-.. list-table:: Worst points, final run (runs/release_1.5.rst)
+.. list-table:: Worst points, release 1.5 (runs/release_1.5.rst)
    :header-rows: 1
 
    * - Workload
@@ -628,7 +632,7 @@ scripts/ir_picture.py draws the same map from those files::
      --rail VDD 1.2 build/signoff/demod_chip/ir/VDD.voltage.csv \
      --rail VSS 0 build/signoff/demod_chip/ir/VSS.voltage.csv
 
-The maps of the final run (runs/release_1.5.rst) are kept as records under runs/pictures/.
+The maps of the final run (runs/release_1.6.rst) are kept as records under runs/pictures/.
 ir_functional.png was drawn by scripts/ir_picture.py with the command above from the voltage files of
 that run's ir check, and ir_shift.png is the drop map that scripts/check_ir_shift.tcl wrote in that run,
 copied unchanged.
@@ -637,12 +641,12 @@ supply pin lies.
 
 .. figure:: ../runs/pictures/ir_functional.png
 
-   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.5.rst)
+   Static drop of the functional peak, VDD and VSS, final run (runs/release_1.6.rst)
 
 
 .. figure:: ../runs/pictures/ir_shift.png
 
-   Static drop of shift, VDD and VSS, final run (runs/release_1.5.rst)
+   Static drop of shift, VDD and VSS, final run (runs/release_1.6.rst)
 
 Hand-off views
 --------------
@@ -697,7 +701,7 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.5.rst, commit 43a3ea8) ended with SIGNOFF OPEN, and its last line reads::
+The final run (runs/release_1.6.rst, commit ed6d2f0) ended with SIGNOFF OPEN, and its last line reads::
 
    SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -718,7 +722,7 @@ check, which passes; the open item is under a row of signoff/pending.
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
    * - Clock insertion, skew and clock-path transition (scripts/check_clocks.tcl)
      - 3.5 ns, 0.6 ns and 0.30 ns
-     - passes in release 1.5 (runs/release_1.5.rst) in every mode at both corners: at most 3.191 ns from the pad input and 0.542 ns of skew at the slow corner, and a clock-path transition of at most 0.217 ns against 0.30 ns. Release 1.3 had 0.385 ns on 4 balance buffer inputs, and release 1.2 skew of 0.851 ns on the rising edge of shift and capture
+     - passes in release 1.6 (runs/release_1.6.rst) in every mode at both corners, with the spare gates timed as enabled: at most 3.357 ns from the pad input and 0.506 ns of skew at the slow corner, and a clock-path transition of at most 0.217 ns against 0.30 ns. Release 1.5 had 3.191 ns and 0.542 ns. Release 1.3 had 0.385 ns on 4 balance buffer inputs, and release 1.2 skew of 0.851 ns on the rising edge of shift and capture
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that

@@ -1656,15 +1656,24 @@ the formatter, is covered by 28%), which gives 10 clusters.
    * - Ten clusters
      - 340
      - 4,717
-   * - Gate buffers of the tree (``sg13g2_buf_8``)
+   * - Gate buffers of the tree (``sg13g2_buf_8``), planned
      - 10
      - 236
-   * - Pool
+   * - Pool, planned
      - 350
      - 4,953
+   * - Gate buffers as built in release 1.6
+     - 12
+     - 305
+   * - Pool as built in release 1.6
+     - 352
+     - 5,022
 
 Release 1.5 reads 945,413 um2 of cells and its first build 947,445 um2, so the pool keeps the cell area
-under the release's goal of 956,029 um2 with about 3,600 um2 to spare for the flow's own variation.
+under the release's goal of 956,029 um2 with about 3,500 um2 to spare for the flow's own variation.
+In release 1.6 the cluster east of the register file stands across the west edge of a macro strip, whose
+sinks the tree keeps apart, so its gate drives a ``sg13g2_buf_16`` and two ``sg13g2_buf_8``, one for each
+side, and joins its tree one level higher, with as many stages to its flops as the other sinks.
 
 Revision B and the metal-only ECO
 ---------------------------------

@@ -476,3 +476,12 @@ The records below give the cause, the fix and the figures.
      - not run
      - 
      - spare_pool.rst
+   * - release 1.6, make signoff without a stop at ed6d2f0 (revision A with the spare pool)
+     - GDS, ECO, electrical stage and its last rounds, base digest, sign-off command, every script step
+     - +0.294
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss; power 55.85 mW, core 35.65 mW
+     - 953,699 (cell_area_um2 of the command)
+     - release_1.6.rst

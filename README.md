@@ -9,60 +9,71 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.5 is commit 43a3ea8 (runs/release_1.5.rst), and it is **not signed off**.
-`make signoff`, run without a stop from a clean checkout and an empty build folder, ran every stage and
-the sign-off command, which ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its
-'tool:' pending row (the 60 TopMetal2 bond pads).
-Setup (+0.130 ns), hold (+0.101 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
+Release 1.6 is commit ed6d2f0 (runs/release_1.6.rst), and it is **not signed off**.
+It is revision A of the chip with a pool of spare cells in its base layers, so that a later change can be
+made as a metal-only ECO: ten clusters of 3 scan flops with their clock gate, 19 gates, 2 antenna diodes
+and their ties, 5,022 um2 in all, on a grid over the core and in the register file, SPI slave and reset
+synchronizers (specification, Spare cells).
+`make signoff`, run without a stop from a clean checkout and an empty build folder at the 12 threads that
+the Makefile pins, ran every stage and the sign-off command, which ended with SIGNOFF OPEN: 28 checks
+pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
+Setup (+0.294 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
 and IR drop pass, and so does every script step of `make signoff` after the sign-off command: the
-project's clock check (insertion, skew and clock-path transition in every mode at both corners), the
-BIST and scan simulations on the final netlist, the shift-workload IR drop, TopMetal2 spacing, hold
-buffers, utilization and the reset check.
+project's clock check (insertion, skew and clock-path transition in every mode at both corners, with the
+spare gates timed as enabled), the BIST and scan simulations on the final netlist, the shift-workload IR
+drop, TopMetal2 spacing, hold buffers, utilization and the reset check.
+The goals of release 1.5 still pass: core power 35.65 mW (at most 43.44 mW), power 55.85 mW and
+953,699 um2 of cells (at most 956,029 um2).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
-Release 1.5 recovers functional power at the same function, clock and outline (runs/power_recovery.rst).
-The power check counts the data phase of the workload run (383,113 to 1,169,490 ns), where trial 0, the
-main branch before the work, reads 71.31 mW, 51.12 mW of it in the core.
-Release 1.5 reads 55.09 mW with 34.89 mW in the core (68.2% of trial 0, against the goal of at most 85%)
-and 945,413 um2 of cells (goal at most 956,029 um2), through clock gates on 2,080 register bits that
-load only under a condition, smaller clock balance buffers, and clock and ECO changes that kept the
-clock-path transition and the setup margin.
-Release 1.4 (commit 383223d, runs/release_1.4.rst) drew 71.05 mW in the same window.
+Revision B adds two read-only registers, REVISION and DROP_COUNT (the sample pairs that a full FIFO
+dropped), and is to be made as a metal-only ECO on those spares (release 1.7).
+Its RTL and bench changes are kept as patches in eco/, which `make revision-b-copy` applies to a copy;
+the patched bench passes on the patched RTL (`make revision-b-bench`).
+The ECO stage itself, its sign-off configuration and release 1.7 are not built yet.
+
+Release 1.5 (commit 43a3ea8, runs/release_1.5.rst) recovered functional power at the same function, clock
+and outline (runs/power_recovery.rst): in the data phase of the workload run (383,113 to 1,169,490 ns)
+trial 0, the main branch before that work, reads 71.31 mW, 51.12 mW of it in the core, and release 1.5
+55.09 mW with 34.89 mW in the core.
 
 ![clock tree over the units of the final layout](runs/pictures/clock_tree_small.png)
 
 ## Targets and results
 
-Each figure names its run; "release run" is runs/release_1.5.rst (`make signoff` without a stop from an
-empty build folder at commit 43a3ea8, 12 threads).
+Each figure names its run and revision; "release run" is runs/release_1.6.rst (`make signoff` without
+a stop from an empty build folder at commit ed6d2f0, 12 threads), which is revision A with the spare pool.
+No figure of revision B on a layout exists yet, since its metal-only ECO (release 1.7) is not built.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Revision, run |
 |---|---|---|---|
-| Equalizer cycles per combined chip | at most 31.25 | 16 | release run (bench, `test=workload`) |
-| Bench runs, RTL | all pass | 17 of 17 items | release run |
-| Coverage, lines and branches | 90% | 94.8%, 92.0% | release run |
-| Mutants caught, all and control draws | 85% and 70% | 90% and 80% | release run, runs/mutants.rst |
-| Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | release run |
-| Setup, every mode, extracted | no negative slack | +0.130 ns (func and bist, slow), above the 0.1 ns margin of the ECO | release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.101 ns (func, shift and capture, fast), above the 0.1 ns margin of the electrical stage | release run |
-| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.191 ns (falling groups, shift and capture); 2.670 ns in func; clk_adc 1.961 ns | release run (check_clocks step) |
-| Clock skew on one edge, slow corner | 0.6 ns | 0.542 ns (func), 0.394 ns (rising, shift), 0.304 ns (falling, shift), 0.167 ns (clk_adc) | release run (check_clocks step) |
-| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.401 ns, skew at most 0.234 ns | release run (check_clocks step) |
-| Clock pin slew, typical corner | 150 ps | at most 79.7 ps | release run |
-| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.217 ns at the slow corner (clk pad output), 0.156 ns at the fast corner, no pin over | release run (check_clocks step), runs/power_recovery.rst |
-| Slew, capacitance, fanout | no miss | none | release run |
-| Antenna | no violation | none | release run |
-| DRC | clean | clean (0 violations) | release run |
-| LVS | clean | 25 of 25 items | release run |
-| Hold buffers | under 8% of cell area | 1,047 cells, 1.81% | release run (check_hold_buffers step) |
-| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 890 to 891 flops (7,124), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist | release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
-| BIST on the final netlist | every macro passes | 9 of 9 | release run (bist-sim) |
-| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | release run |
-| Static IR drop, functional workload | 1.6% | 0.266% (3.195 mV, VSS), in the data window | release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | VDD 0.121% (1.45 mV), VSS 0.149% (1.79 mV) at 40.7 mW | release run (check_ir_shift step) |
-| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.09 mW, 12.26 mW of it in the clock network (release 1.4: 71.05 mW) | release run (signoff power) |
-| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 34.89 mW (release 1.4: 50.85 mW) | release run (signoff goals) |
-| Cell area | at most 956,029 um2 (goal) | 945,413 um2 | release run (signoff goals) |
+| Equalizer cycles per combined chip | at most 31.25 | 16 | A, release run (bench, `test=workload`) |
+| Bench runs, RTL | all pass | 17 of 17 items | A, release run |
+| Bench runs on the patched RTL | all pass | `test=revision`, `test=overflow`, `test=fifo` and `test=spi` pass; DROP_COUNT exact on a short overflow, 255 on a long one, 0 after the datapath reset | B, `make revision-b-bench` (RTL only) |
+| Coverage, lines and branches | 90% | 94.8%, 92.0% | A, release run |
+| Mutants caught, all and control draws | 85% and 70% | 90% and 80% | A, release run, runs/mutants.rst |
+| Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | A, release run |
+| Setup, every mode, extracted | no negative slack | +0.294 ns (func and bist, slow), above the 0.1 ns margin of the ECO | A, release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func, shift and capture, fast), at the 0.1 ns margin of the electrical stage | A, release run |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.357 ns (falling groups, shift and capture); 2.716 ns in func; clk_adc 1.952 ns | A, release run (check_clocks step) |
+| Clock skew on one edge, slow corner | 0.6 ns | 0.506 ns (func), 0.457 ns (rising, shift), 0.388 ns (falling, shift), 0.160 ns (clk_adc), with the 30 spare flops timed as enabled | A, release run (check_clocks step) |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.469 ns, skew at most 0.256 ns | A, release run (check_clocks step) |
+| Clock pin slew, typical corner | 150 ps | at most 77.9 ps | A, release run |
+| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.217 ns at the slow corner (clk pad output), 0.137 ns at the fast corner, no pin over | A, release run (check_clocks step) |
+| Slew, capacitance, fanout | no miss | none | A, release run |
+| Antenna | no violation | none | A, release run |
+| DRC | clean | clean (0 violations) | A, release run |
+| LVS | clean | 25 of 25 items | A, release run |
+| Hold buffers | under 8% of cell area | 1,095 cells, 1.88% | A, release run (check_hold_buffers step) |
+| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 890 to 891 flops (7,124), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist; the 30 spare flops are on no chain | A, release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
+| BIST on the final netlist | every macro passes | 9 of 9 | A, release run (bist-sim) |
+| BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | A, release run |
+| Static IR drop, functional workload | 1.6% | 0.249% (2.99 mV, VDD; VSS 0.224%), in the data window | A, release run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | VDD 0.128% (1.54 mV), VSS 0.133% (1.60 mV) at 41.0 mW | A, release run (check_ir_shift step) |
+| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.85 mW, 12.97 mW of it in the clock network (release 1.5: 55.09 mW) | A, release run (signoff power) |
+| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 35.65 mW (release 1.5: 34.89 mW) | A, release run (signoff goals) |
+| Cell area | at most 956,029 um2 (goal) | 953,699 um2 (release 1.5: 945,413 um2) | A, release run (signoff goals) |
+| Spare pool | about 5,000 um2, sized from revision B | 10 clusters, 340 cells and 12 gate buffers, 5,022 um2 | A, release run (spares report) |
 
 ## What is closed and what is open
 
@@ -75,33 +86,49 @@ integration notes (doc/integration.rst).
 Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, antennas, the routing
 rules, clock pin slew, power and IR drop pass the sign-off in the release run, and the project's clock
 check passes insertion, skew and clock-path transition in every mode at both corners.
+The spare pool of release 1.6 (flow/spares.tcl, specification, Spare cells), revision B's patches and
+their sizing, and the digests of the base are closed.
 
 Open, each in signoff/pending with its reason:
 
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
-  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.5 run with the same
+  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.6 run with the same
   result: the routing check still counts the bond pads, and the configuration still has one power
   workload.
 
+Open, not yet built:
+
+- Release 1.7, revision B as a metal-only ECO on release 1.6. The patches (eco/), the sizing of the pool
+  from them, the digests of the release 1.6 base (eco/base_digests.txt) and the plan (specification,
+  Revision B and the metal-only ECO; design review EC-1 to EC-11) are in place. The ECO stage, which binds
+  the change to spares, routes only the new branches and refills the changed layers, its sign-off
+  configuration with the frozen table, the comparison of its GDS with release 1.6 and the release run
+  are not.
+
 Known weaknesses:
 
-- The detailed route crowds the TopMetal1 strap gaps where the pilot loop's nets cross tap bank 0.
-  Release 1.4 needed 30 router iterations to a clean route and its ECO left 14 shorts, which the
-  electrical stage's route cleared. The global route now gives TopMetal1 half its tracks, as a wire of
-  the minimum width with its spacing takes two; release 1.5 routed clean in 12 iterations and its ECO
-  left no router violation.
-- The ECO alone left release 1.5 at +0.040 ns of setup, under the 0.1 ns margin, on a lane 2 multiplier
-  path whose last gate (an sg13g2_xnor2_1, the kit's only size) drove 60 fF at 0.796 ns of transition,
-  just under the 0.8 ns bar of the ECO's slow-driver step; the electrical stage's load-pin buffer took it
-  to +0.130 ns. The margin after the ECO therefore rests on the electrical stage on this layout.
-- Func clock skew is 0.542 ns at the slow corner on the final layout, under the 0.6 ns limit but over the
-  0.50 ns that the global route aims at (0.476 ns there).
+- G0's clock trunk runs on Metal4 and Metal5 with no TopMetal1 in release 1.6 (release 1.5: 187 um of
+  it). The global route's estimate read 0.443 ns at the trunk's end on the pool's first trial, over the
+  0.30 ns limit; the extraction of the final layout reads it under the 0.217 ns of the clock pad's output,
+  so the project's clock check passes, but the trunk's layer rests on the router (runs/spare_pool.rst).
+- The global route of release 1.6 was 0.305 ns short of setup, on the pilot loop's update arithmetic,
+  and the ECO stage repaired it to +0.293 ns. The clock tree on the changed placement put G2's latest
+  sink 0.1 ns later, and the lift that follows added 89 balance buffers and 0.66 mW against release 1.5.
+- Insertion on the falling groups of shift and capture is 3.357 ns, 0.143 ns under the 3.5 ns limit
+  (release 1.5: 3.191 ns).
+- Hold is +0.100 ns, exactly the electrical stage's margin.
+- The spare cluster east of the register file stands across a macro strip's edge, so its gate drives two
+  leaf buffers through a buf_16.
+- The sentence of the interface description that gives the CHIP_SLIP correction from DROP_COUNT is
+  derived from the slip rules and has not been simulated.
 - Mutant 20, a clock gate enable held at 1 (the symbol buffer's read gate), survives, since a gate held
-  open changes power and not function, which the locked bench cannot see; survivors are listed in
-  runs/release_1.5.rst.
+  open changes power and not function, which the locked bench cannot see; the survivors (10, 20, 30, 92,
+  97, 102 and 103) are listed in runs/release_1.6.rst and runs/release_1.5.rst.
 
-`signoff run signoff/demod_chip.toml --release` on the release 1.5 build ended SIGNOFF FAIL with only the routing row failing and its record check passing 18 of 18 (runs/release_1.5.rst); on release 1.1 it failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
+`signoff run signoff/demod_chip.toml --release` on the release 1.5 build ended SIGNOFF FAIL with only the
+routing row failing and its record check passing 18 of 18 (runs/release_1.5.rst); on release 1.1 it
+failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
 
 ## Building and testing
 
@@ -119,8 +146,11 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `make checks` | own checks: clock insertion, skew and slew, TopMetal2 spacing, hold buffers, utilization, unknowns after reset, IR drop of the shift workload |
 | `make power-estimate POWER_DB=...` | the trial power estimate: the workload's data window on the netlist of a stage database, in Verilator, and report_power at the typical corner with global-route parasitics (or `POWER_SPEF`); `make power-estimate-selftest` shows its bad inputs failing |
 | `python3 scripts/power_breakdown.py TSV NETLIST` | power of a per-instance table (the power check's or the estimate's) by class and unit, with clock pins traced to their gates; `--selftest` |
-| `make gds views` | the back end to the GDS (clock tree, global and detailed route, the ECO and its electrical round, finishing) with seal ring and fill, and the hand-off views (netlist, netlist with supply pins, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
-| `make signoff` | rebuilds every result to the GDS with the route and ECO timing gates off, the BIST simulation and chain description included, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make gds views` | the back end to the GDS (spare pool, clock tree, global and detailed route, the ECO and its electrical round, finishing) with seal ring and fill, and the hand-off views (netlist, netlist with supply pins, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
+| `make signoff` | rebuilds every result to the GDS at the pinned 12 threads with the route and ECO timing gates off, the BIST simulation and chain description included, writes the base digests, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make base-digest`, `make base-digest-check` | digests of the final DEF's components and of each GDS layer (scripts/base_digest.py), written to the build or compared with eco/base_digests.txt, the release 1.6 base; tests/checks/base_digest_selftest.sh shows a moved cell and a removed shape failing |
+| `make revision-b-copy`, `make revision-b-bench` | a copy of the RTL, bench and cases in build/revision_b/ with the revision B patches of eco/ applied, and its bench runs on the patched RTL in Verilator |
+| `make spare-sizing`, `make spare-reach` | revision B's change alone mapped by Yosys onto the spare types, counted by type; each spare driver's reach in wire at the slow corner with the flow's wire values |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
 Build products go to `build/`, which a clean checkout does not have.
