@@ -17,6 +17,33 @@ complete layout; tables that still give release 1.5 (runs/release_1.5.rst) say s
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
 
+Revisions
+---------
+
+The layout described here is revision A. Its base layers hold a pool of spare cells (specification,
+Spare cells), so that revision B can be made by changing metal and via layers alone.
+Revision B adds two read-only registers and changes nothing else at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Revision A
+     - Revision B
+   * - 0x1C
+     - REVISION
+     - unlisted, reads 0
+     - 0x0001, bits 3 to 0 the metal revision
+   * - 0x1D
+     - DROP_COUNT
+     - unlisted, reads 0
+     - bits 7 to 0, the sample pairs that a full FIFO dropped since the datapath reset, stopping at 255
+
+A host tells the two revisions apart by reading REVISION.
+Revision B's layout has not been built, so no figure below is of it, and the masks that it changes are
+not known yet; its plan keeps every layer from Via4 up and every cell in its place.
+
 Pads
 ----
 
