@@ -375,8 +375,15 @@ Figures against release 1.5
 The cell area grew by 8,286 um2: 5,022 um2 of it the pool with its gate buffers, about 1,300 um2 the 89
 more balance and lift buffers, and the rest the 48 more hold buffers and the repairs of the new layout.
 
+The release bars
+----------------
+
+``signoff run signoff/demod_chip.toml --release``, run afterwards on the same build in its own ``--out``
+folder, ended ``SIGNOFF FAIL demod_chip (not signed off): 29 passed; failed: routing; not applicable:
+frozen, rebuilt, levels, faults``: the release bars fail every open item, and the routing 'tool:' row is
+the only one; its record check passed 18 of 18 items against the runs/signoff.csv of this run.
+
 Not run
 -------
 
-``signoff run --release`` on this build was started after the record's run and is recorded below if it
-ended. The metal-only ECO of revision B on this base (release 1.7) is not built.
+The metal-only ECO of revision B on this base (release 1.7) is not built.

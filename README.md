@@ -126,9 +126,9 @@ Known weaknesses:
   open changes power and not function, which the locked bench cannot see; the survivors (10, 20, 30, 92,
   97, 102 and 103) are listed in runs/release_1.6.rst and runs/release_1.5.rst.
 
-`signoff run signoff/demod_chip.toml --release` on the release 1.5 build ended SIGNOFF FAIL with only the
-routing row failing and its record check passing 18 of 18 (runs/release_1.5.rst); on release 1.1 it
-failed on the routing row above, as the release bars fail every open item (runs/release_1.1.rst).
+`signoff run signoff/demod_chip.toml --release` on the release 1.6 build ended SIGNOFF FAIL with only the
+routing row failing and its record check passing 18 of 18 (runs/release_1.6.rst), as on release 1.5, since
+the release bars fail every open item.
 
 ## Building and testing
 
