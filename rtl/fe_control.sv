@@ -53,6 +53,7 @@ module fe_control (
   logic        skip;
   logic        emit;
   logic signed [7:0] slip;
+  logic [4:0]  skip_spacing;
   logic [3:0]  spacing;
   logic        decide;
   logic        carrier_pending;
@@ -156,7 +157,9 @@ module fe_control (
 
   // chip fate, decided with the even sample; the label register holds the last chip's label, so it
   // starts at -1
-  assign skip = slip < 0;
+  // A skip shortens its block by one chip, so skips come at least 32 labelled chips apart. A block then
+  // spans at least 248 chips, which leaves the transform, the correlation pass and the update their time.
+  assign skip = slip < 0 && skip_spacing == 5'd0;
   assign drop = odd ? chip_drop : slip > 0;
   assign emit = ~drop;
   assign info_label = label;
@@ -250,6 +253,17 @@ module fe_control (
   end
 
   assign slip_pending = slip != 8'sd0;
+
+  // skip spacing
+  always_ff @(posedge decision_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      skip_spacing <= '0;
+    end else if (decide && !odd && emit && skip) begin
+      skip_spacing <= 5'd31;
+    end else if (decide && !odd && emit && skip_spacing != 5'd0) begin
+      skip_spacing <= skip_spacing - 5'd1;
+    end
+  end
 
   // held corrections
   always_ff @(posedge decision_clk or negedge datapath_rst_n) begin

@@ -50,6 +50,7 @@ module pl_update_control (
   logic [4:0]         remainder;
   logic [3:0]         modulo_count;
   logic [4:0]         divisor;
+  logic               enable_held;
   logic [5:0]         partial;
   logic [4:0]         next_remainder;
   logic               wanted_valid;
@@ -85,7 +86,8 @@ module pl_update_control (
   end
 
   // block number modulo interval
-  assign divisor = {1'b0, update_interval} + 5'd1;
+  // The interval and the enable are held from the pass start, since the division takes eight cycles
+  // and a write within them would mix two divisors.
   assign partial = {remainder, dividend[7]};
   assign next_remainder = partial >= {1'b0, divisor} ? 5'(partial - {1'b0, divisor}) : partial[4:0];
 
@@ -94,6 +96,8 @@ module pl_update_control (
       dividend <= '0;
       remainder <= '0;
       modulo_count <= '0;
+      divisor <= '0;
+      enable_held <= 1'b0;
       wanted_valid <= 1'b0;
       wanted <= 1'b0;
       wanted_block <= '0;
@@ -101,13 +105,15 @@ module pl_update_control (
       dividend <= start_block;
       remainder <= '0;
       modulo_count <= 4'd8;
+      divisor <= {1'b0, update_interval} + 5'd1;
+      enable_held <= update_enable;
     end else if (modulo_count != 4'd0) begin
       dividend <= {dividend[6:0], 1'b0};
       remainder <= next_remainder;
       modulo_count <= modulo_count - 4'd1;
       if (modulo_count == 4'd1) begin
         wanted_valid <= 1'b1;
-        wanted <= next_remainder == 5'd0 && update_enable;
+        wanted <= next_remainder == 5'd0 && enable_held;
         wanted_block <= pass_block;
       end
     end else if (state == IDLE) begin

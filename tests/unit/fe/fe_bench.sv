@@ -327,7 +327,7 @@ module fe_bench;
     adc_run = 1'b1;
     corrections_on <= 1'b1;
 
-    // labels climb two a chip under a long negative slip, so blocks pass sooner
+    // long negative slips, whose skips come 32 chips apart
     wait_label(40);
     slip_after_odd(-100);
     wait_label(300);

@@ -151,6 +151,7 @@ class FrontEnd:
         self.outputs = 0
         self.emitted = []
         self.slip = 0
+        self.skip_spacing = 0
         self.next_label = 0
         self.chip = None
         self.carrier = None
@@ -188,12 +189,14 @@ class FrontEnd:
                 self.slip -= 1
                 self.chip = (None, 0, True)
                 self.count["dropped chips"] += 1
-            elif self.slip < 0:
+            elif self.slip < 0 and self.skip_spacing == 0:
                 self.slip += 1
+                self.skip_spacing = 31
                 self.chip = (self.next_label + 1, 1, False)
                 self.next_label += 2
                 self.count["skipped labels"] += 1
             else:
+                self.skip_spacing = max(self.skip_spacing - 1, 0)
                 self.chip = (self.next_label, 0, False)
                 self.next_label += 1
         label, skip, drop = self.chip
