@@ -191,7 +191,7 @@ Clocks
        be 50% there.
    * - ``adc_clk``
      - south edge, between ``adc_a_i`` and ``adc_a_q``
-     - 7.68 MHz
+     - 7.68 MHz within 2%
      - forwarded by the ADC of antenna A and shared by both ports, samples taken on its falling edge
    * - ``spi_sclk``
      - north edge
@@ -205,9 +205,10 @@ Clocks
 The three input clocks are asynchronous to each other, and any phase between them is allowed.
 Sign-off applies 250 ps of setup uncertainty and 50 ps of hold uncertainty to every clock, and this must
 also cover the jitter of its source.
-The front end takes a sample pair at most every 14 core cycles, so ``adc_clk`` must stay below 8.57 MHz on
-average, or the input FIFO fills and drops pairs (STATUS.FIFO_OVERFLOW).
-Register reads over SPI need ``clk`` to be running, and return 0 without it.
+The front end takes a sample pair at most every 14 core cycles.
+Above 8.57 MHz on average the input FIFO fills and drops pairs (STATUS.FIFO_OVERFLOW).
+Register reads over SPI need ``clk`` to be running, and without it return 0 or the word of the last read
+that the core answered.
 
 Inside the chip, each clock must reach its registers within 3.5 ns of its arrival at the pad input, with
 at most 0.6 ns of skew on one edge.
@@ -481,8 +482,8 @@ they hold their power-up state in every mode and drive nothing.
        clk_adc and clk_spi. The three crossings from a falling to a rising tree take none.
      - release 1.6, chain description
    * - Shift clock
-     - 25 MHz, 35.56 us for one chain load of 889 cycles
-     -
+     - 25 MHz, 35.64 us for one chain load of 891 cycles, as many as the longest chain has flops
+     - release 1.6, chain description
    * - Shift through every chain on the placed database
      - passes, every chain shifts 889 cycles for its 889 flops, 1,850 cycles simulated
      - lockup latch run (runs/lockup_latches.rst), scan shift simulation
@@ -504,7 +505,8 @@ The test sequence is:
 #. Release ``rst_n`` in the input window of a left-out ``clk`` pulse, and resume ``clk`` after two
    left-out pulses.
 #. Raise ``spi_cs_n`` once to clear the frame guard, then hold it low.
-#. With ``scan_en`` at 1, shift a pattern in at 25 MHz, 889 cycles.
+#. With ``scan_en`` at 1, shift a pattern in at 25 MHz, as many cycles as the longest chain has flops
+   (891 in release 1.6).
 #. With ``scan_en`` at 0, apply the capture cycles.
 #. With ``scan_en`` at 1, shift the response out on ``sym_data[7:0]`` while the next pattern shifts in.
 #. After test, assert ``rst_n`` for its minimum length with ``test_mode`` low before functional use.

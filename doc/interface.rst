@@ -47,7 +47,7 @@ Ports
      - in
      - 1
      - 
-     - forwarded ADC sample clock, 7.68 MHz
+     - forwarded ADC sample clock, 7.68 MHz within 2%
    * - ``adc_a_i``, ``adc_a_q``
      - in
      - 8 each
@@ -107,8 +107,8 @@ Bit 31 is 1 for a read, bits 30 to 24 are the register address, bits 23 to 16 ar
 the slave ignores, and bits 15 to 0 are the data.
 For a read the slave drives the register value on ``spi_miso`` in bits 15 to 0, each bit launched on the
 rising edge before the one that takes it, and drives 0 before that.
-A read returns the value that the register held in one core cycle a few cycles after the command byte,
-and 0 if the core clock is stopped.
+A read returns the value that the register held in one core cycle a few cycles after the command byte.
+While the core clock is stopped, a read returns 0 or the word of the last read that the core answered.
 That cycle lies a fixed number of core cycles after the eighth rising edge of ``spi_sclk`` for a given
 phase of that edge against ``clk``, and is the same for every register, so two frames that start at the
 same phase of ``clk`` compare the timing of two registers to the cycle.
@@ -168,7 +168,7 @@ A write to a read-only register is ignored.
      - CHIP_SLIP
      - WO
      - 
-     - bits 7 to 0 signed slip in chips
+     - bits 7 to 0 signed slip in chips, reads 0
    * - 0x07
      - NCO_FREQ_LO
      - RW
@@ -253,7 +253,8 @@ A write to a read-only register is ignored.
      - PERF_BUSY_LO
      - RO
      - 0
-     - bits 15 to 0 of the lane 0 MAC cycle count; a read also captures bits 31 to 16
+     - bits 15 to 0 of the lane 0 MAC cycle count, in which the first MAC of a chip is counted from the
+       sixth cycle after the cycle in which the lanes start the chip. A read also captures bits 31 to 16.
    * - 0x18
      - PERF_BUSY_HI
      - RO
@@ -296,7 +297,8 @@ channel.
 The NCO frequency is signed, in units of 2^-24 of the sample rate per sample.
 Reading NCO_FREQ_LO and NCO_FREQ_HI returns the frequency in use, including the carrier loop's steps.
 A write to NCO_FREQ_LO is held and takes effect, with bits 23 to 16, when NCO_FREQ_HI is written.
-The PERF registers and BLOCK_COUNT are cleared by the datapath reset, and so is DROP_COUNT in revision B.
+The PERF registers, BLOCK_COUNT, PILOT_I and PILOT_Q are cleared by the datapath reset, and so is DROP_COUNT
+in revision B.
 
 REVISION and DROP_COUNT were added in revision B, a change of the metal layers alone.
 In revision A both addresses are unlisted and read 0, so REVISION tells the two revisions apart.
@@ -304,6 +306,8 @@ A dropped pair is one sample of both antennas, that is half a chip, and the chip
 transmitted timing by half a chip for each pair.
 A host that reads an even DROP_COUNT below 255 after an overflow writes CHIP_SLIP with minus half of it
 to bring the labels back.
+The labels come back by one in every 32 chips, so a slip of -127 takes about 4,100 chips (16 blocks), and
+STATUS.SLIP_PENDING reads 1 until it is used up.
 DROP_COUNT counts every dropped pair while ``adc_clk`` stays below 60 MHz, since each drop must reach the
 core at least two core cycles after the previous one.
 
@@ -323,8 +327,8 @@ progress may use either value.
 Update status
 -------------
 
-The tap update of block ``b`` is started by the block's pilot symbol, which leaves the transform in the
-cycle in which BLOCK_COUNT changes from ``b`` to ``b + 1``.
+The tap update of block ``b``, if UPDATE_ENABLE was 1 when block ``b`` ended, is started by the block's
+pilot symbol, which leaves the transform in the cycle in which BLOCK_COUNT changes from ``b`` to ``b + 1``.
 UPDATE_BUSY reads 1 from the first write-back of the update.
 At 32 taps that is 25 cycles after the first cycle in which BLOCK_COUNT reads ``b + 1``, when the update's
 first shadow and active reads find their bank free and the shared multiplier idle.
@@ -353,7 +357,7 @@ the registers only through UPDATE_LATE.
      - none
      - 0 within about 20 cycles, once both update engines have stopped
      - set
-   * - none, since UPDATE_ENABLE was 0 when the first write-back was due
+   * - none, since UPDATE_ENABLE was 0 when block ``b`` ended or when the first write-back was due
      - none
      - stays 0
      - not set
@@ -418,4 +422,6 @@ for STATUS.CODE_READY, clears DP_RESET and then ADC_RESET.
 Sample 0 is the first pair captured after ADC_RESET is released, since the FIFO is empty until then.
 The release passes a two-stage synchronizer clocked by the falling edge of ``adc_clk``, so the first pair
 captured is the one taken at the third falling edge of ``adc_clk`` after the release reaches the ADC domain.
+A set passes the same synchronizer, so the pair taken at the second falling edge of ``adc_clk`` after the
+set reaches the ADC domain is the first one lost.
 A user who needs to know the exact sample holds ``adc_clk`` still while clearing ADC_RESET.

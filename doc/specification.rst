@@ -147,8 +147,9 @@ antennas can never be read one sample apart.
 The pointers are 4-bit Gray counts.
 When the FIFO is full a new pair is dropped and the sticky status bit FIFO_OVERFLOW is set.
 When it is empty the datapath waits.
-The datapath reset sets the read pointer to the synchronized write pointer, so the FIFO is empty when the
-reset ends, and only pairs written after that are processed.
+The datapath reset holds the read pointer at the synchronized write pointer while it lasts, so no pair is
+dropped during it and the FIFO is empty when it ends.
+Only pairs written after that are processed.
 Only the chip reset clears both pointers, together.
 
 Sample ``i`` is the ``i``-th pair read after the datapath reset ends, counted from 0.
@@ -213,8 +214,14 @@ It acts on the chips whose even sample is emitted after the write, so a chip is 
 whole.
 For positive ``k``, the next ``k`` chips from the interpolator are dropped whole, so they reach neither the
 equalizer nor the input chip buffer, and labels do not advance for them.
-For negative ``k``, each of the next ``-k`` chips takes a label two above the previous chip's, and the
-label in between is skipped.
+For negative ``k``, ``-k`` chips each take a label two above the previous chip's, and the label in between
+is skipped.
+A chip that skips comes at least 32 labelled chips after the previous chip that skipped, so a block of 256
+labels always spans at least 248 chips (see Derived limits), and a slip of -128 takes about 4,100 chips,
+16 blocks, to be used up.
+The spacing runs from the datapath reset on, across CHIP_SLIP writes, and chips dropped by a positive slip
+do not count in it.
+The first chip after the datapath reset follows label -1, so a pending negative slip gives it label 1.
 A skipped label is written as zero into the despreading buffer and into the input chip buffer.
 STATUS.SLIP_PENDING is 1 until the pending slip is used up.
 A slip moves the code against the received chips by ``k`` chips, so an outside receiver can correct the
@@ -284,7 +291,8 @@ from the frame start.
 This takes up to ``n + SCR_PHASE`` cycles (about 1.2 ms at most), and STATUS.CODE_READY shows when it is
 done.
 The datapath stays in reset until the register bit DP_RESET is 0 and CODE_READY is 1.
-A write to SCR_CODE or SCR_PHASE restarts the computation, and takes effect at the next datapath reset.
+A write to SCR_CODE or SCR_PHASE restarts the computation, and takes effect at the next datapath reset,
+while a running datapath keeps its code.
 
 Descrambler
 ~~~~~~~~~~~
@@ -313,7 +321,8 @@ After stage ``s``, address ``m 2^s + r(k)`` holds the symbol ``m`` of the code `
 After stage ``s`` (2 to 8), and before stage ``s + 1``, the symbols of the enabled code table entries with
 spreading factor ``2^s`` are read out in table order, and within an entry in time order ``m``.
 After stage 8 address 0, code 0 at SF 256, is also read as the pilot symbol ``P``.
-The transform and the read-out of a block end within about 4,700 of its 8,000 cycles.
+The transform and the read-out of a block end within about 4,700 cycles, against the 7,598 cycles of the
+shortest block (see Derived limits).
 The code table is copied when a block's transform starts, so a table write takes effect at the first block
 whose transform starts after it.
 
@@ -344,8 +353,8 @@ Tap pairs are taken oldest first, from ``t = TAPS/2 - 1`` down to 0, because the
 words first.
 Each ``r`` is stored as ``r16 = round_2(r)``, in I and Q, in the coefficient fields of that tap's shadow word,
 with the gradient fields 0, until the pilot error is known.
-At 48 taps the pass reads 6,144 words a buffer and ends within about 200 chips of the block's end, before
-the ring overwrites label ``B - 23`` at label ``B + 489``.
+At 48 taps the pass reads 6,144 words a buffer and ends about 205 chip periods after the block's end
+(see Derived limits).
 The schedule limits ``TAPS`` to 54.
 The pass runs every block, since the timing loop uses its results.
 
@@ -373,6 +382,8 @@ Applying the loops
 
 Corrections from block ``b`` are applied once the interpolator has emitted the odd sample of the first
 chip whose label is ``256 (b + 2) - 1`` or higher, and before the next input sample is derotated.
+The timing loop takes CURSOR when block ``b`` ends and SHIFT when its correlation pass ends, and the
+carrier loop takes KP_SHIFT and KI_SHIFT when the pilot of block ``b`` leaves the transform.
 The timing adjustment is applied only while TIMING_ENABLE is 1, and the carrier steps only while
 CARRIER_ENABLE is 1.
 A write to NCO_FREQ in the same cycle as a frequency step wins, and that step is lost.
@@ -380,8 +391,9 @@ A write to NCO_FREQ in the same cycle as a frequency step wins, and that step is
 Tap update
 ~~~~~~~~~~
 
-An update runs for block ``b`` when UPDATE_ENABLE is 1 and ``b`` is a multiple of
-UPDATE_CTRL.INTERVAL + 1.
+An update runs for block ``b`` when UPDATE_ENABLE is 1 as block ``b`` ends and ``b`` is a multiple of
+UPDATE_CTRL.INTERVAL + 1, taken at the same time.
+MU_SHIFT, AVG_SHIFT and PILOT_TARGET are taken when the pilot leaves the transform.
 The pilot error is ``e_i = sat_16(PILOT_TARGET - (P_i >>> 8))`` and ``e_q = sat_16(PILOT_TARGET - (P_q >>> 8))``.
 For each tap, the update reads the active word ``{w, G}`` and the shadow word ``{r16}`` and writes the
 shadow word with
@@ -414,6 +426,8 @@ The code table has 16 entries ``{enable, log2 SF - 2, code index}``.
 A symbol ``v`` (24 bits) of spreading factor ``2^s`` leaves as
 ``sat(round_(s + SYM_SHIFT)(v))`` in I and Q, clipped to -127 to 127.
 Dividing by the spreading factor keeps every spreading factor on one scale, and SYM_SHIFT sets the gain.
+SYM_SHIFT is taken for each symbol as it is rounded, so a write during a block's read-out can change the
+gain within its packet.
 Symbols are written into the half of the 512x16 symbol buffer that belongs to the block, in read-out order,
 ``{I, Q}`` in bits 15 to 8 and 7 to 0.
 A block holds at most 256 symbols.
@@ -430,8 +444,7 @@ symbol in buffer order.
 A block without symbols still sends its header.
 ``sym_valid`` is 1 for every byte of a packet and ``sym_start`` for its first byte only.
 A packet can hold idle byte slots, with ``sym_valid`` 0, where the port's read of the symbol buffer meets a
-burst of the formatter's writes, which only happens when a slip shortens a block, so a receiver takes only
-the bytes with ``sym_valid`` 1.
+burst of the formatter's writes, so a receiver takes only the bytes with ``sym_valid`` 1.
 Between packets ``sym_valid``, ``sym_start`` and ``sym_data`` are 0.
 A datapath reset ends a packet at the next launch, so the outputs keep their timing against ``sym_clk``.
 
@@ -633,7 +646,7 @@ constraints.
      - one spi_sclk period of ``spi_cs_n`` high
 
 A reset of one domain alone leaves the other domains running.
-The datapath reset keeps the registers, the code table, the tap banks, the FIFO write side and the
+The datapath reset keeps the read-write registers, the code table, the tap banks, the FIFO write side and the
 symbol clock.
 The ADC reset leaves the core running, which then waits for samples.
 No port accepts a transfer while the logic behind it is in reset: the capture takes no sample during the
@@ -699,13 +712,19 @@ Derived limits
 --------------
 
 The equalizer needs ``TAPS/2`` cycles a chip, 24 at 48 taps and 27 at 54, against 31.25.
-The pass reads ``128 TAPS`` words a buffer and has from the block's end until the ring overwrites its oldest
-word, label ``B + 512 - (TAPS/2 - 1)``.
-At 48 taps that is 233 chips, or 7,281 cycles less 233 capture writes, against 6,144 reads.
-At 54 taps it is 230 chips and 6,957 cycles against 6,912 reads, and at 56 the reads no longer fit.
+The pass reads ``128 TAPS`` words a buffer, one a cycle except in the cycles of the capture's writes.
+It must end, and the write-back of an update after it, before the next block ends, since the swap is due
+and the next pass starts then.
+A block spans at least 248 chips (see Chips, labels and slip), which is 7,598 cycles with ``adc_clk`` 2%
+fast, or 243 chip periods of 31.25 cycles.
+In the pl unit bench the pass ends 205 chip periods after the block's end at 48 taps and 231 at 54, and
+the last write-back of an update 207 and 234.
+Each two more taps add 256 reads, about 8 chip periods, so 56 taps would leave one chip period.
 ``TAPS`` is therefore held to 54, below the 60 that the tap banks' 32-word halves would allow.
-The pass ends about 210 chips after the block's end at 48 taps and 228 at 54, so its results and the
-write-back of an update are done before the corrections apply at the end of the next block.
+The ring overwrites label ``L`` when label ``L + 512`` is written, and the pass reads the oldest tap pair
+first, so it stays ahead of the ring.
+Its last pair, ``t = 0``, starts about 220 chip periods after the block's end at 54 taps, before label
+``B + 512`` can be written.
 The front end issues samples at least 14 cycles apart, so a burst after a stall never delivers chips
 faster than the lanes finish them at 54 taps.
 
@@ -1680,8 +1699,10 @@ Revision B and the metal-only ECO
 
 Revision B adds two read-only registers, REVISION and DROP_COUNT, and changes nothing else that a user
 sees (Hassaleh-DEMOD interface, Register map).
-It is made as a metal-only ECO on the spare cells of release 1.6, so its base layers are those of
-revision A.
+It is planned as a metal-only ECO on the spare cells of release 1.6, so its base layers are those of
+release 1.6, and the ECO stage is not built.
+Its patches and scripts apply to the sources of release 1.6 (commit ad2db9d), not to those of later
+releases, whose RTL differs.
 
 Function
 ~~~~~~~~
@@ -1707,8 +1728,8 @@ D_new = D_old | (read_stage & term).
 Method
 ~~~~~~
 
-The base's RTL, bench, constraints and flow scripts stay as they are, so make rebuilds release 1.6's
-database exactly at the pinned thread count.
+At commit ad2db9d the base's RTL, bench, constraints and flow scripts are those of release 1.6, so make
+rebuilds release 1.6's database exactly at the pinned thread count.
 Revision B is kept as patches to the RTL and the bench, which make applies to a copy; the copy is
 synthesized by the flow's synthesis for the equivalence, and simulated by the bench.
 
@@ -1728,13 +1749,13 @@ The ECO stage runs on a copy of the routed release 1.6 database:
 #. New nets that break the antenna rule get the pool's diodes.
 #. The changed layers are filled again, and the GDS and views are written.
 
-make signoff compares the rebuilt base with the digests of release 1.6 (its DEF components with their
-places, and the GDS shapes and cell placements of each layer, by scripts/base_digest.py) before the ECO
-starts, and fails when they differ, since the frozen check compares the ECO only with the base that make
-has just built.
+The ECO's make signoff is to compare the rebuilt base with the digests of release 1.6 (its DEF components
+with their places, and the GDS shapes and cell placements of each layer, by scripts/base_digest.py) before
+the ECO starts, and to fail when they differ, since the frozen check compares the ECO only with the base
+that make has just built.
 The frozen check reads the DEF's wires and fill, and the fill of the metal, Activ and GatPoly layers is
-written into the GDS alone, so make signoff also compares the ECO's GDS with release 1.6's by layer, as a
-flattened XOR: every layer but Metal1 to Metal4, Via1 to Via3 and their fill must be unchanged.
+written into the GDS alone, so the ECO's make signoff is also to compare its GDS with release 1.6's by
+layer, as a flattened XOR: every layer but Metal1 to Metal4, Via1 to Via3 and their fill must be unchanged.
 The ECO's own sign-off configuration includes the same limits, keeps the base layers, ports, pins, pin
 order and outline, and the layers Via4 to TopMetal2, so that at most Metal1 to Metal4 and Via1 to Via3
 change.
@@ -1799,10 +1820,10 @@ The derivations of the correlation pass and of the ``TAPS`` limit are under Deri
      - 8,000, which leaves about 1,850 for 96 update and pass accesses and the tap port
    * - Transform and read-out of a block
      - 4,096 transform cycles and up to 257 reads, about 4,700 cycles
-     - 8,000, before the next block is written into the same buffer
+     - 7,598 in the shortest block, before the next block is written into the same buffer
    * - Correlation pass of a block
-     - 6,144 reads of each input chip buffer, ending about 210 chips after the block
-     - 233 chips, until the ring overwrites the oldest word
+     - 6,144 reads of each input chip buffer, ending 205 chip periods after the block
+     - 243 chip periods in the shortest block, until the next pass starts
    * - Corrections and tap swap
      - the pass, the pilot error and the write-back
      - until the end of the next block
