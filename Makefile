@@ -106,6 +106,7 @@ include scripts/bist.mk
 include scripts/picture.mk
 include scripts/power.mk
 include scripts/revision_b.mk
+include scripts/bench_taps.mk
 -include flow/backend.mk
 
 # function and model

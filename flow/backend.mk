@@ -127,4 +127,5 @@ signoff:
 	  tm2 "$(MAKE) --no-print-directory check-tm2 CHECK_TM2_LAYOUT=$(FINAL_GDS)" \
 	  hold-buffers "$(FINAL_CHECKS) $(MAKE) --no-print-directory check-hold-buffers" \
 	  utilization "$(MAKE) --no-print-directory check-utilization" \
-	  reset-x "$(MAKE) --no-print-directory check-reset-x"
+	  reset-x "$(MAKE) --no-print-directory check-reset-x" \
+	  bench-taps54 "$(MAKE) --no-print-directory bench-taps54"

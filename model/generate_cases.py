@@ -9,7 +9,7 @@ import numpy as np
 
 from demod_model import registers
 from demod_model.arith import to_signed
-from demod_model.demodulator import Demodulator
+from demod_model.demodulator import SKIP_SPACING, Demodulator
 from demod_model.transmitter import CodeChannel, Downlink, Path as ChannelPath, Transmitter
 from demod_model.transmitter import matched_coefficients, orthogonal
 
@@ -31,6 +31,8 @@ class Case:
     calibrate_target: bool = False
     coefficients: list = None
     slip: tuple = None
+    # the testbench holds adc_clk still for the CHIP_SLIP write, so that it lands exactly before the slip sample
+    slip_held: bool = False
 
 
 def sf_code(sf):
@@ -57,6 +59,28 @@ def level_scale(downlink):
 
 def noise_for(snr_db):
     return ADC_LEVEL * 10 ** (-snr_db / 20)
+
+
+# samples from a slip's first skip until the skip spacing count is 0 again
+def slip_spread(value):
+    return 2 * (SKIP_SPACING + 1) * abs(value)
+
+
+# end of a muted stretch of labels from first, long enough for the landing window, every skip of the slip
+# and a cleared delay line
+def gap_end(first, value, taps, span):
+    return first + 2 * span + 64 + taps // 2 + slip_spread(value) // 2 + abs(value)
+
+
+# muted samples of the gap and the sample before which the slip is written
+def muted_slip(downlink, value):
+    gap = downlink.gap_labels
+    first_muted = 2 * gap[0] + 1 - downlink.cursor + 2 * downlink.span + 4
+    last_muted = 2 * gap[1] + 1 - downlink.cursor + 2 * value - 2 * downlink.span - 4
+    downlink.gap_samples = (first_muted, last_muted)
+    # the window of SLIP_WINDOW around this sample and every skip after it lie where the delay line holds
+    # only zeros
+    return last_muted - slip_spread(value) - 24
 
 
 # cases
@@ -130,15 +154,12 @@ def slip(taps):
     cursor = taps // 2
     codes = [(16, 6), (4, 2), (32, 3), (64, 60)]
     channels, pilot = powers(codes, [1.5, 1.0, 1.0, 1.0])
-    gap = (4 * 256 + 60, 4 * 256 + 200)
     value = -2
     downlink = Downlink(scr_code=80, scr_phase=256 * 100, codes=channels, pilot_amplitude=pilot, cursor=cursor,
-                        noise=noise_for(25), seed=6, gap_labels=gap, slip=value)
-    first_muted = 2 * gap[0] + 1 - cursor + 2 * downlink.span + 4
-    last_muted = 2 * gap[1] + 1 - cursor + 2 * value - 2 * downlink.span - 4
-    downlink.gap_samples = (first_muted, last_muted)
-    # the window of SLIP_WINDOW around this sample lies where the delay line holds only zeros
-    slip_sample = last_muted - 2 * abs(value) - 24
+                        noise=noise_for(25), seed=6, slip=value)
+    first = 4 * 256 + 60
+    downlink.gap_labels = (first, gap_end(first, value, taps, downlink.span))
+    slip_sample = muted_slip(downlink, value)
     return Case("slip", downlink, receiver(downlink, taps, codes, sym_shift=4), blocks=8, check_first_block=5,
                 slip=(slip_sample, value & 0xFF))
 
@@ -164,20 +185,40 @@ def long_slip(taps):
     cursor = taps // 2
     codes = [(8, 3), (4, 2), (8, 1), (8, 2), (8, 6), (8, 7)]
     channels, pilot = powers(codes, [1.5] + [1.0] * 5)
-    gap = (3 * 256 - 20, 3 * 256 + 280)
     value = -109
     downlink = Downlink(scr_code=96, scr_phase=256 * 60, codes=channels, pilot_amplitude=pilot, cursor=cursor,
-                        noise=noise_for(25), seed=8, gap_labels=gap, slip=value)
-    first_muted = 2 * gap[0] + 1 - cursor + 2 * downlink.span + 4
-    last_muted = 2 * gap[1] + 1 - cursor + 2 * value - 2 * downlink.span - 4
-    downlink.gap_samples = (first_muted, last_muted)
-    slip_sample = last_muted - 2 * abs(value) - 24
+                        noise=noise_for(25), seed=8, slip=value)
+    first = 3 * 256 - 20
+    downlink.gap_labels = (first, gap_end(first, value, taps, downlink.span))
+    slip_sample = muted_slip(downlink, value)
     listed = codes + [(8, 0)]
-    return Case("long_slip", downlink, receiver(downlink, taps, listed, sym_shift=4), blocks=7, check_first_block=5,
-                slip=(slip_sample, value & 0xFF))
+    check_first_block = downlink.gap_labels[1] // 256 + 1
+    return Case("long_slip", downlink, receiver(downlink, taps, listed, sym_shift=4), blocks=check_first_block + 2,
+                check_first_block=check_first_block, slip=(slip_sample, value & 0xFF))
 
 
-CASES = [workload, sf_all, overflow, antiphase, pilot_full_scale, slip, low_cursor, long_slip]
+# The largest slip, written about five chips before block 2 ends, with the loops and an update every block
+# running. The transmitter leaves out the labels that the receiver skips, so the symbols stay right through
+# the slip and the correlation pass and the update see a real pilot in every short block.
+def max_slip(taps):
+    cursor = taps // 2
+    codes = [(16, 9), (8, 6), (32, 3), (64, 40), (128, 90), (256, 17)]
+    channels, pilot = powers(codes, [1.5] + [1.0] * 5)
+    paths = [ChannelPath(0.0, 1.0, 0.7 * np.exp(-2.2j)),
+             ChannelPath(2.0, 0.25 * np.exp(0.8j), 0.3 * np.exp(1.5j))]
+    value = -128
+    downlink = Downlink(scr_code=128, scr_phase=256 * 30, codes=channels, pilot_amplitude=pilot, paths=paths,
+                        cursor=cursor, timing_offset=0.2, clock_offset=20e-6, carrier_offset=30.0,
+                        noise=noise_for(25), seed=9)
+    slip_sample = 2 * (3 * 256 - 5)
+    last_skip = 3 * 256 + (SKIP_SPACING + 2) * (abs(value) - 1)
+    blocks = last_skip // 256 + 4
+    settings = receiver(downlink, taps, codes, sym_shift=4, loops=True)
+    return Case("max_slip", downlink, settings, blocks=blocks, check_first_block=2, calibrate_target=True,
+                slip=(slip_sample, value & 0xFF), slip_held=True)
+
+
+CASES = [workload, sf_all, overflow, antiphase, pilot_full_scale, slip, low_cursor, long_slip, max_slip]
 
 
 # generation
@@ -198,30 +239,40 @@ def build(case):
         raise SystemExit(f"{case.name}: the transmitted codes are not orthogonal")
     if case.coefficients is None:
         downlink.scale = level_scale(downlink)
-    first_label = -(downlink.cursor // 2 + downlink.span + 8)
-    transmitter = Transmitter(downlink, first_label, 256 * case.blocks + 16)
-    count = 512 * case.blocks + SAMPLE_MARGIN
-    samples, clipped = transmitter.quantize(transmitter.received(count))
-    if clipped > samples.size // 2000:
-        raise SystemExit(f"{case.name}: {clipped} ADC values clipped")
-
     coefficients = case.coefficients
     if coefficients is None:
         coefficients = matched_coefficients(downlink, case.settings.taps, case.pilot_level)
-    if case.calibrate_target:
-        probe = copy.deepcopy(case.settings)
-        probe.update_enable = False
-        probe.carrier_enable = False
-        probe.timing_enable = False
-        model = Demodulator(probe, coefficients).run(samples)
-        levels = [(r.pilot[0] >> 8) + (r.pilot[1] >> 8) for r in model.results[1:]]
-        case.settings.pilot_target = int(round(np.mean(levels) / 2))
-
     slip_sample = case.slip[0] if case.slip else None
-    model = demodulate(case, samples, coefficients, slip_sample)
+    first_label = -(downlink.cursor // 2 + downlink.span + 8)
+    count = 512 * case.blocks + SAMPLE_MARGIN + (2 * to_signed(case.slip[1], 8) if case.slip else 0)
+
+    # a transmitter that follows the skips needs them from the model, and they move only through loop
+    # corrections before the slip, so a few rounds settle them
+    for _ in range(4):
+        transmitter = Transmitter(downlink, first_label, 256 * case.blocks + 16)
+        samples, clipped = transmitter.quantize(transmitter.received(count))
+        if clipped > samples.size // 2000:
+            raise SystemExit(f"{case.name}: {clipped} ADC values clipped")
+
+        if case.calibrate_target:
+            probe = copy.deepcopy(case.settings)
+            probe.update_enable = False
+            probe.carrier_enable = False
+            probe.timing_enable = False
+            model = Demodulator(probe, coefficients).run(samples, slip_sample, case.slip[1] if case.slip else 0)
+            levels = [(r.pilot[0] >> 8) + (r.pilot[1] >> 8) for r in model.results[1:]]
+            case.settings.pilot_target = int(round(np.mean(levels) / 2))
+
+        model = demodulate(case, samples, coefficients, slip_sample)
+        if not case.slip_held or tuple(model.skipped) == tuple(downlink.skipped_labels):
+            break
+        downlink.skipped_labels = tuple(model.skipped)
+    else:
+        raise SystemExit(f"{case.name}: the skipped labels do not settle")
+
     if len(model.results) != case.blocks:
         raise SystemExit(f"{case.name}: {len(model.results)} blocks transformed, {case.blocks} planned")
-    if case.slip:
+    if case.slip and not case.slip_held:
         check_slip_window(case, samples, coefficients, model)
 
     first_entry = next(n for n, entry in enumerate(case.settings.code_table) if entry[0])
@@ -250,7 +301,7 @@ def land_slip(model, samples, first, last, landing, value):
 def check_slip_window(case, samples, coefficients, reference):
     start = case.slip[0] + SLIP_WINDOW[0]
     stop = case.slip[0] + SLIP_WINDOW[1]
-    settle = stop + 2 * abs(to_signed(case.slip[1], 8)) + 8
+    settle = stop + slip_spread(to_signed(case.slip[1], 8)) + 8
     before = Demodulator(case.settings, coefficients).run(samples[:start])
     states = set()
     for landing in range(start, stop + 1):
@@ -287,7 +338,7 @@ def write_case(case, directory):
 
     slip_sample, slip_value = case.slip if case.slip else (0, 0)
     meta = [len(samples), len(port), settings.ctrl(), case.blocks, settings.taps, len(check),
-            case.check_first_block, slip_sample, slip_value]
+            case.check_first_block, slip_sample, slip_value, int(case.slip_held)]
     write_lines(directory / "meta.hex", meta, 1)
 
     return {

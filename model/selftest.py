@@ -4,7 +4,7 @@ from fractions import Fraction
 
 import numpy as np
 
-from demod_model import code, despreader, frontend, registers
+from demod_model import code, demodulator, despreader, frontend, registers
 from demod_model.demodulator import Demodulator
 from demod_model.transmitter import CodeChannel, Downlink, Transmitter, matched_coefficients
 
@@ -141,8 +141,33 @@ def test_clean_channel():
     assert pilot[0] > 0 and pilot[1] > 0, "pilot symbol sign"
 
 
+def push_chips(model, count):
+    target = model.outputs + 2 * count
+    while model.outputs < target:
+        model.push_sample([0, 0, 0, 0])
+
+
+# a skip needs 31 labelled chips since the last one; dropped chips and CHIP_SLIP writes leave that count alone
+def test_slip_spacing():
+    taps = 32
+    model = Demodulator(registers.Settings(taps=taps, cursor=taps // 2), [[(0, 0)] * taps] * 2)
+    model.write_slip(-2)
+    push_chips(model, 100)
+    assert model.skipped == [0, 33], f"skipped labels {model.skipped} after a slip of -2 from the reset"
+    model.write_slip(-1)
+    first = model.next_label
+    push_chips(model, 10)
+    model.write_slip(2)
+    push_chips(model, 2)
+    model.write_slip(-1)
+    push_chips(model, 60)
+    assert model.skipped == [0, 33, first, first + 33], f"skipped labels {model.skipped}, first new one {first}"
+    assert model.next_label == first + 70 + 2, "labels after the drops"
+    assert model.slip_pending == 0 and model.skip_spacing == 0
+
+
 TESTS = [test_fwht, test_word_bound, test_ovsf_readout, test_ovsf_tree, test_scrambling_code, test_interpolator_table,
-         test_rotator, test_clean_channel]
+         test_rotator, test_clean_channel, test_slip_spacing]
 
 
 # each fault breaks one rule of the model, and the run must then fail
@@ -168,6 +193,10 @@ def break_butterfly():
     despreader.fwht_stage = stage
 
 
+def break_skip_spacing():
+    demodulator.SKIP_SPACING = 0
+
+
 def break_descrambler():
     despreader.descramble = lambda c_i, c_q, s_i, s_q: ((c_i * s_i - c_q * s_q) >> 1, (c_q * s_i + c_i * s_q) >> 1)
 
@@ -178,6 +207,7 @@ FAULTS = {
     "readout": break_readout,
     "butterfly": break_butterfly,
     "descrambler": break_descrambler,
+    "skip_spacing": break_skip_spacing,
 }
 
 

@@ -6,6 +6,7 @@ from . import code, despreader, equalizer, formatter, frontend, pilot
 from .arith import to_signed
 
 BLOCK_CHIPS = 256
+SKIP_SPACING = 31
 
 
 class BlockResult:
@@ -40,6 +41,8 @@ class Demodulator:
         self.outputs = 0
         self.even = None
         self.slip_pending = 0
+        self.skip_spacing = 0
+        self.skipped = []
         self.next_label = 0
         self.history = np.zeros((2, 4096, 2), dtype=np.int64)
         self.history_length = 0
@@ -83,9 +86,12 @@ class Demodulator:
             if self.slip_pending > 0:
                 action = "drop"
                 self.slip_pending -= 1
-            elif self.slip_pending < 0:
+            elif self.slip_pending < 0 and self.skip_spacing == 0:
                 action = "skip"
                 self.slip_pending += 1
+                self.skip_spacing = SKIP_SPACING
+            elif self.skip_spacing:
+                self.skip_spacing -= 1
             self.even = (a, b, action)
             if action != "drop":
                 self.enter_delay_line(a, b)
@@ -96,6 +102,7 @@ class Demodulator:
             return
         self.enter_delay_line(a, b)
         if action == "skip":
+            self.skipped.append(self.next_label)
             self.write_label(self.next_label, (0, 0), np.zeros((2, 4), dtype=np.int64))
             self.next_label += 1
         label = self.next_label
@@ -197,7 +204,8 @@ class Demodulator:
     def state_digest(self):
         digest = hashlib.sha256()
         for value in (self.nco.phase, self.nco.frequency, self.interpolator.position, self.outputs,
-                      self.slip_pending, self.next_label, self.banks.active, self.swap_label, self.even):
+                      self.slip_pending, self.skip_spacing, self.next_label, self.banks.active, self.swap_label,
+                      self.even):
             digest.update(repr(value).encode())
         digest.update(self.history[:, :self.history_length].tobytes())
         digest.update(self.banks.words.tobytes())

@@ -47,6 +47,8 @@ class Downlink:
     gap_labels: tuple = None
     gap_samples: tuple = None
     slip: int = 0
+    # labels that the receiver skips, which are not sent, so that every later label comes one chip earlier
+    skipped_labels: tuple = ()
 
 
 # t in chips, unit energy
@@ -88,6 +90,7 @@ class Transmitter:
         if downlink.gap_labels is not None:
             muted = (self.labels >= downlink.gap_labels[0]) & (self.labels < downlink.gap_labels[1])
             chips[muted] = 0
+        chips[np.isin(self.labels, downlink.skipped_labels)] = 0
         self.chips = chips * scrambling
         self.rng = rng
 
@@ -96,7 +99,8 @@ class Transmitter:
         times = 2.0 * self.labels + 1 - downlink.cursor
         if downlink.gap_labels is not None:
             times = np.where(self.labels >= downlink.gap_labels[1], times + 2 * downlink.slip, times)
-        return times
+        skipped = np.searchsorted(np.sort(np.asarray(downlink.skipped_labels, dtype=np.int64)), self.labels)
+        return times - 2 * skipped
 
     def path_signal(self, t, delay):
         downlink = self.downlink
