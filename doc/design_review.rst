@@ -508,11 +508,12 @@ its subtree.
      - the locked testbench on the changed RTL (17 of 17), and a trace of every gated register group on
        the old and new RTL, identical in all 12 runs; on the netlists, the gatesim check of release 1.5 (24 of 24)
 
-Release 1.6 and 1.7 plan
-------------------------
+Release 1.6 and revision B plan
+-------------------------------
 
 The plan to put spare cells into the base layers (release 1.6) and to make revision B, the REVISION and
-DROP_COUNT registers, as a metal-only ECO on them (release 1.7) was read twice before the pool was built.
+DROP_COUNT registers, as a metal-only ECO on them (its release is not built) was read twice before the
+pool was built.
 A first reading checked it against the requirements, the release 1.5 record, the specification, the
 register file and front end RTL, the flow's clock tree and ECO scripts and the sign-off command's
 description of its frozen, equivalence and ECO notes (EC-1 to EC-5).
@@ -550,7 +551,7 @@ new reset pins.
      - The tree builds a spare gate as every clock gate, with its buffer after the gate counted in the
        pool, and the spare flops are clock sinks in check_clocks from the first global route trial.
      - check_clocks on the global route trial and on both release builds; the clock pin slew of the
-       sign-off on release 1.7
+       sign-off on the revision B ECO release
    * - EC-2
      - ``fifo_overflow`` gains the counter as a load, and a net that runs on Metal5 would lose its Metal5
        and Via4 shapes if it were routed again whole on Metal1 to Metal4, so the frozen layers would fail;
@@ -559,14 +560,14 @@ new reset pins.
      - A changed net keeps every wire it has, held in place, and only its new branch is routed, from a
        point of the net on Metal4 or below; each changed net's layers are listed before binding, and the
        frozen check runs on the trial copy.
-     - frozen check of the ECO configuration on the trial and on release 1.7
+     - frozen check of the ECO configuration on the trial and on the revision B ECO release
    * - EC-3
      - The pool had no antenna diode, and base_layers forbids adding one. A ``nand2_1`` input
        (0.2418 um2 of gate) at the ratio of 200 takes about 230 um of minimum-width wire before its
        driver joins; release 1.5's route needed diodes for 30 violations.
      - serious
      - Two ``sg13g2_antennanp`` in every cluster, tied like the other spare inputs, for the ECO to bind.
-     - antenna check of release 1.7
+     - antenna check of the revision B ECO release
    * - EC-4
      - About 1% of the standard-cell area is 9,454 um2 of placed cells or 18,301 um2 of rows, while the
        cell area goal leaves 10,616 um2 over release 1.5 (945,413 um2) and its first build read
@@ -576,7 +577,7 @@ new reset pins.
        5,000 um2 (4,953 um2 in the specification's table).
      - goals of the release 1.6 run
    * - EC-5
-     - make signoff of release 1.7 rebuilds the base, and the frozen check compares the ECO with that
+     - make signoff of the revision B ECO release rebuilds the base, and the frozen check compares the ECO with that
        rebuild only. The Makefile's thread count defaulted to 8 while the releases ran at 12, and a
        single stitching swap moved release 1.5's build from global placement on, so a base that is no
        longer release 1.6 would still pass.
@@ -584,7 +585,7 @@ new reset pins.
      - The thread count is pinned in the Makefile at 12; release 1.6's record keeps digests of its DEF
        components and GDS shapes by layer (scripts/base_digest.py), and make signoff compares the rebuilt
        base with them before the ECO and fails on a difference.
-     - the digest step of make signoff on release 1.7; ``tests/checks/base_digest_selftest.sh`` (a
+     - the digest step of make signoff on the revision B ECO release; ``tests/checks/base_digest_selftest.sh`` (a
        moved cell and a removed Metal5 shape fail)
    * - EC-6
      - The second register file cluster stands where 22 of its 32 nearest sinks are on G2 and 10 on G3,
@@ -596,7 +597,7 @@ new reset pins.
      - A control unit's cluster goes on the group of most of that unit's registers (G3 for the register
        file and the reset synchronizers). The ECO binds a register only to a spare flop on that
        register's group, and the spares report lists each cluster's group.
-     - the spares report of the release 1.6 build; the equivalence of release 1.7 with ``test_mode``
+     - the spares report of the release 1.6 build; the equivalence of the revision B ECO release with ``test_mode``
        free
    * - EC-7
      - The mix did not follow the sizing step: revision B's change mapped onto the spare types takes 45
@@ -619,7 +620,7 @@ new reset pins.
      - A net that loses a pin loses its wire back to its last branch point, and each removed segment's
        layers are listed before binding and must be Metal1 to Metal4. Routing, DRC and LVS run on the
        trial copy.
-     - DRC and LVS of release 1.7 and of its trial copy
+     - DRC and LVS of the revision B ECO release and of its trial copy
    * - EC-9
      - The north-east tile was dropped at 29% cover although it holds 7,886 cells (the kept south-west
        tile 7,019), so a cell at (1901, 1782) was 1,056 um from its nearest cluster. With the flow's own
@@ -640,7 +641,7 @@ new reset pins.
        layer but Metal1 to Metal4, Via1 to Via3 and their fill must be unchanged. The record lists the
        masks that changed. The base digest stays as it is, since a rebuilt base must equal the release
        exactly, names too.
-     - the mask comparison step of make signoff on release 1.7
+     - the mask comparison step of make signoff on the revision B ECO release
    * - EC-11
      - The nets_rerouted figure counts every net whose shapes differ, tie nets that lose pins (about one
        for every 8 moved inputs) and nets that lose a load among them, so a goal set from the patch's
@@ -648,4 +649,4 @@ new reset pins.
      - minor
      - The goal is counted from the binding list: new nets, nets that gain a branch and nets that lose a
        pin.
-     - the nets_rerouted goal of the ECO configuration on release 1.7
+     - the nets_rerouted goal of the ECO configuration on the revision B ECO release

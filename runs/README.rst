@@ -485,3 +485,24 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean; no slew, capacitance or fanout miss; power 55.85 mW, core 35.65 mW
      - 953,699 (cell_area_um2 of the command)
      - release_1.6.rst
+   * - repaired RTL trial, make gds on the uncommitted repair of the slip spacing and the held controls, 12
+       threads, with the sign-off's timing, layout and goal checks (the bench not run)
+     - final database, sign-off command in part
+     - +0.106
+     - 0
+     - +0.100 (fast)
+     - 0
+     - not run; power 55.35 mW, core 35.15 mW
+     - 954,610 (cell_area_um2 of the command)
+     - release_1.7.rst
+   * - release 1.7, make signoff without a stop at 1a94eb9 (revision A with the repaired RTL and the spare
+       pool)
+     - GDS, ECO, electrical stage and its last rounds, base digest, sign-off command, every script step;
+       the clock check fails on func skew (0.659 ns)
+     - +0.106
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss; power 55.35 mW, core 35.15 mW
+     - 954,608 (cell_area_um2 of the command)
+     - release_1.7.rst

@@ -386,4 +386,4 @@ the only one; its record check passed 18 of 18 items against the runs/signoff.cs
 Not run
 -------
 
-The metal-only ECO of revision B on this base (release 1.7) is not built.
+The metal-only ECO of revision B on this base is not built.

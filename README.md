@@ -9,28 +9,32 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.6 is commit ed6d2f0 (runs/release_1.6.rst), and it is **not signed off**.
-It is revision A of the chip with a pool of spare cells in its base layers, so that a later change can be
-made as a metal-only ECO: ten clusters of 3 scan flops with their clock gate, 19 gates, 2 antenna diodes
-and their ties, 5,022 um2 in all, on a grid over the core and in the register file, SPI slave and reset
-synchronizers (specification, Spare cells).
+Release 1.7 is commit 1a94eb9 (runs/release_1.7.rst), and it is **not signed off**.
+It is revision A with two repairs of the RTL and the spare pool of release 1.6 in its base layers:
+a negative CHIP_SLIP now skips at most one label in 32 chips, so a block always spans at least 248 chips
+and keeps the time that its transform, read-out, correlation pass and tap update need at every slip and
+at 54 taps, and the carrier loop and the update decision hold the register fields that they use over
+several cycles (specification, Chips, labels and slip, Carrier loop and Tap update).
 `make signoff`, run without a stop from a clean checkout and an empty build folder at the 12 threads that
-the Makefile pins, ran every stage and the sign-off command, which ended with SIGNOFF OPEN: 28 checks
-pass, and routing stays open under its 'tool:' pending row (the 60 TopMetal2 bond pads).
-Setup (+0.294 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
-and IR drop pass, and so does every script step of `make signoff` after the sign-off command: the
-project's clock check (insertion, skew and clock-path transition in every mode at both corners, with the
-spare gates timed as enabled), the BIST and scan simulations on the final netlist, the shift-workload IR
-drop, TopMetal2 spacing, hold buffers, utilization and the reset check.
-The goals of release 1.5 still pass: core power 35.65 mW (at most 43.44 mW), power 55.85 mW and
-953,699 um2 of cells (at most 956,029 um2).
+the Makefile pins, ran every stage and the sign-off command, which ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its 'tool:' pending row (the 60
+TopMetal2 bond pads).
+Setup (+0.106 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
+and IR drop pass, and so do the BIST and scan simulations on the final netlist, the shift-workload IR
+drop, TopMetal2 spacing, hold buffers, utilization, the reset check and the slip cases at 54 taps.
+One script step fails: the project's clock check reads 0.659 ns of skew on the rising edge of clk_core in
+func and bist at the slow corner, against 0.6 ns, since eight sinks that hang alone on near-sink buffers
+arrive 0.06 ns before the rest (signoff/pending).
+The goals of release 1.5 still pass: core power 35.15 mW (at most 43.44 mW), power 55.35 mW and
+954,608 um2 of cells (at most 956,029 um2).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 Revision B adds two read-only registers, REVISION and DROP_COUNT (the sample pairs that a full FIFO
-dropped), and is to be made as a metal-only ECO on those spares (release 1.7).
-Its RTL and bench changes are kept as patches in eco/, which `make revision-b-copy` applies to a copy;
-the patched bench passes on the patched RTL (`make revision-b-bench`).
-The ECO stage itself, its sign-off configuration and release 1.7 are not built yet.
+dropped), and is planned as a metal-only ECO on the spares of release 1.6.
+Its RTL and bench changes are kept as patches in eco/, with `make revision-b-copy`, `make
+revision-b-bench`, `make spare-sizing`, `make spare-reach` and `make base-digest-check`; they run at commit
+ad2db9d, on the sources of release 1.6, and are in neither CI nor `make signoff`.
+The patched bench passed on the patched RTL there; the bench patch no longer applies to the present bench.
+The ECO stage itself and its sign-off configuration are not built.
 
 Release 1.5 (commit 43a3ea8, runs/release_1.5.rst) recovered functional power at the same function, clock
 and outline (runs/power_recovery.rst): in the data phase of the workload run (383,113 to 1,169,490 ns)
@@ -41,39 +45,41 @@ trial 0, the main branch before that work, reads 71.31 mW, 51.12 mW of it in the
 
 ## Targets and results
 
-Each figure names its run and revision; "release run" is runs/release_1.6.rst (`make signoff` without
-a stop from an empty build folder at commit ed6d2f0, 12 threads), which is revision A with the spare pool.
-No figure of revision B on a layout exists yet, since its metal-only ECO (release 1.7) is not built.
+Each figure names its run and revision; "release run" is runs/release_1.7.rst (`make signoff` without
+a stop from an empty build folder at commit 1a94eb9, 12 threads), which is revision A with the repaired
+RTL and the spare pool.
+No figure of revision B on a layout exists, since its metal-only ECO is not built.
 
 | Target | Specification | Measured | Revision, run |
 |---|---|---|---|
 | Equalizer cycles per combined chip | at most 31.25 | 16 | A, release run (bench, `test=workload`) |
-| Bench runs, RTL | all pass | 17 of 17 items | A, release run |
-| Bench runs on the patched RTL | all pass | `test=revision`, `test=overflow`, `test=fifo` and `test=spi` pass; DROP_COUNT exact on a short overflow, 255 on a long one, 0 after the datapath reset | B, `make revision-b-bench` (RTL only) |
-| Coverage, lines and branches | 90% | 94.8%, 92.0% | A, release run |
-| Mutants caught, all and control draws | 85% and 70% | 90% and 80% | A, release run, runs/mutants.rst |
+| Bench runs, RTL | all pass | 17 of 17 items, with the max_slip case in `test=overflow` and `test_controls` in `test=pilot` | A, release run |
+| Slip cases at 54 taps, `adc_clk` nominal and 2% fast | every block transformed, correlated and sent | 6 of 6 runs pass | A, release run (bench-taps54 step) |
+| Bench runs on the patched RTL | all pass | `test=revision`, `test=overflow`, `test=fifo` and `test=spi` pass; DROP_COUNT exact on a short overflow, 255 on a long one, 0 after the datapath reset | B, `make revision-b-bench` at commit ad2db9d (RTL only) |
+| Coverage, lines and branches | 90% | 95.3%, 93.3% | A, release run |
+| Mutants caught, all and control draws | 85% and 70% | 86.7% and 75% | A, release run, runs/release_1.7.rst |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | A, release run |
-| Setup, every mode, extracted | no negative slack | +0.294 ns (func and bist, slow), above the 0.1 ns margin of the ECO | A, release run |
-| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func, shift and capture, fast), at the 0.1 ns margin of the electrical stage | A, release run |
-| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.357 ns (falling groups, shift and capture); 2.716 ns in func; clk_adc 1.952 ns | A, release run (check_clocks step) |
-| Clock skew on one edge, slow corner | 0.6 ns | 0.506 ns (func), 0.457 ns (rising, shift), 0.388 ns (falling, shift), 0.160 ns (clk_adc), with the 30 spare flops timed as enabled | A, release run (check_clocks step) |
-| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.469 ns, skew at most 0.256 ns | A, release run (check_clocks step) |
-| Clock pin slew, typical corner | 150 ps | at most 77.9 ps | A, release run |
-| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.217 ns at the slow corner (clk pad output), 0.137 ns at the fast corner, no pin over | A, release run (check_clocks step) |
+| Setup, every mode, extracted | no negative slack | +0.106 ns (func and bist, slow), above the 0.1 ns margin of the ECO | A, release run |
+| Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func, fast), at the 0.1 ns margin of the electrical stage | A, release run |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.400 ns (falling groups, shift and capture); 2.962 ns in func; clk_adc 1.922 ns | A, release run (check_clocks step) |
+| Clock skew on one edge, slow corner | 0.6 ns | **0.659 ns (func and bist), missed**; 0.482 ns (rising, shift), 0.337 ns (falling, shift), 0.151 ns (clk_adc), with the 30 spare flops timed as enabled | A, release run (check_clocks step) |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.486 ns, skew at most 0.331 ns | A, release run (check_clocks step) |
+| Clock pin slew, typical corner | 150 ps | at most 87.7 ps | A, release run |
+| Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.216 ns at the slow corner (clk pad output), 0.140 ns at the fast corner, no pin over | A, release run (check_clocks step) |
 | Slew, capacitance, fanout | no miss | none | A, release run |
 | Antenna | no violation | none | A, release run |
 | DRC | clean | clean (0 violations) | A, release run |
 | LVS | clean | 25 of 25 items | A, release run |
-| Hold buffers | under 8% of cell area | 1,095 cells, 1.88% | A, release run (check_hold_buffers step) |
-| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 890 to 891 flops (7,124), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist; the 30 spare flops are on no chain | A, release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
+| Hold buffers | under 8% of cell area | 1,138 cells, 1.95% | A, release run (check_hold_buffers step) |
+| Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 893 to 894 flops (7,145), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist; the 30 spare flops are on no chain | A, release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
 | BIST on the final netlist | every macro passes | 9 of 9 | A, release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | A, release run |
-| Static IR drop, functional workload | 1.6% | 0.249% (2.99 mV, VDD; VSS 0.224%), in the data window | A, release run (signoff ir) |
-| Static IR drop, shift workload | 1.6% | VDD 0.128% (1.54 mV), VSS 0.133% (1.60 mV) at 41.0 mW | A, release run (check_ir_shift step) |
-| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.85 mW, 12.97 mW of it in the clock network (release 1.5: 55.09 mW) | A, release run (signoff power) |
-| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 35.65 mW (release 1.5: 34.89 mW) | A, release run (signoff goals) |
-| Cell area | at most 956,029 um2 (goal) | 953,699 um2 (release 1.5: 945,413 um2) | A, release run (signoff goals) |
-| Spare pool | about 5,000 um2, sized from revision B | 10 clusters, 340 cells and 12 gate buffers, 5,022 um2 | A, release run (spares report) |
+| Static IR drop, functional workload | 1.6% | 0.239% (2.87 mV, VDD; VSS 0.212%), in the data window | A, release run (signoff ir) |
+| Static IR drop, shift workload | 1.6% | VDD 0.124% (1.49 mV), VSS 0.121% (1.46 mV) at 42.2 mW | A, release run (check_ir_shift step) |
+| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.35 mW, 12.45 mW of it in the clock network (release 1.6: 55.85 mW) | A, release run (signoff power) |
+| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 35.15 mW (release 1.6: 35.65 mW) | A, release run (signoff goals) |
+| Cell area | at most 956,029 um2 (goal) | 954,608 um2 (release 1.6: 953,699 um2) | A, release run (signoff goals) |
+| Spare pool | about 5,000 um2, sized from revision B | 10 clusters, 340 cells, 4,717 um2 before the tree's gate buffers | A, release run (spares report) |
 
 ## What is closed and what is open
 
@@ -85,50 +91,59 @@ SPEF, LEF, Liberty at the slow, typical and fast corners, SDC per mode, chain de
 integration notes (doc/integration.rst).
 Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, antennas, the routing
 rules, clock pin slew, power and IR drop pass the sign-off in the release run, and the project's clock
-check passes insertion, skew and clock-path transition in every mode at both corners.
-The spare pool of release 1.6 (flow/spares.tcl, specification, Spare cells), revision B's patches and
-their sizing, and the digests of the base are closed.
+check passes insertion and clock-path transition in every mode at both corners and skew everywhere but
+on the rising edge of clk_core in func and bist at the slow corner.
+The repairs of release 1.7 (the slip spacing and the held controls) with their tests, the spare pool of
+release 1.6 (flow/spares.tcl, specification, Spare cells), revision B's patches and their sizing, and the
+digests of the release 1.6 base are closed.
 
 Open, each in signoff/pending with its reason:
 
+- Clock skew: 0.659 ns against 0.6 ns on the rising edge of clk_core in func and bist at the slow corner
+  (release 1.6: 0.506 ns). Eight sinks that each hang alone on a near-sink buffer of the tree
+  (u_core/u_crt/datapath_run and seven register file strobes) arrive at 2.303 to 2.312 ns, and G2's
+  latest sink, in the update engines, at 2.962 ns; every other sink lies within 0.603 ns of it. Shift,
+  capture and the fast corner pass. The fix, a delay on those eight branches or a tree that balances them,
+  has not been built.
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
-  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.6 run with the same
+  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.7 run with the same
   result: the routing check still counts the bond pads, and the configuration still has one power
   workload.
 
 Open, not yet built:
 
-- Release 1.7, revision B as a metal-only ECO on release 1.6. The patches (eco/), the sizing of the pool
-  from them, the digests of the release 1.6 base (eco/base_digests.txt) and the plan (specification,
-  Revision B and the metal-only ECO; design review EC-1 to EC-11) are in place. The ECO stage, which binds
-  the change to spares, routes only the new branches and refills the changed layers, its sign-off
-  configuration with the frozen table, the comparison of its GDS with release 1.6 and the release run
-  are not.
+- Revision B as a metal-only ECO on release 1.6. The patches (eco/), the sizing of the pool from them,
+  the digests of the release 1.6 base (eco/base_digests.txt) and the plan (specification, Revision B and
+  the metal-only ECO; design review EC-1 to EC-11) are in place at commit ad2db9d. The ECO stage, its
+  sign-off configuration with the frozen table, the comparison of its GDS with release 1.6 and its release
+  run are not. A revision B on release 1.7 would need the binding and the digests made again on its base.
 
 Known weaknesses:
 
-- G0's clock trunk runs on Metal4 and Metal5 with no TopMetal1 in release 1.6 (release 1.5: 187 um of
-  it). The global route's estimate read 0.443 ns at the trunk's end on the pool's first trial, over the
-  0.30 ns limit; the extraction of the final layout reads it under the 0.217 ns of the clock pad's output,
-  so the project's clock check passes, but the trunk's layer rests on the router (runs/spare_pool.rst).
-- The global route of release 1.6 was 0.305 ns short of setup, on the pilot loop's update arithmetic,
-  and the ECO stage repaired it to +0.293 ns. The clock tree on the changed placement put G2's latest
-  sink 0.1 ns later, and the lift that follows added 89 balance buffers and 0.66 mW against release 1.5.
-- Insertion on the falling groups of shift and capture is 3.357 ns, 0.143 ns under the 3.5 ns limit
-  (release 1.5: 3.191 ns).
-- Hold is +0.100 ns, exactly the electrical stage's margin.
-- The spare cluster east of the register file stands across a macro strip's edge, so its gate drives two
-  leaf buffers through a buf_16.
+- Setup is +0.106 ns (release 1.6: +0.294 ns), on an equalizer lane multiplier path whose xnor2_1, the
+  kit's only size, drives 55 fF; hold is +0.100 ns, exactly the electrical stage's margin.
+- Insertion on the falling groups of shift and capture is 3.400 ns, 0.1 ns under the 3.5 ns limit
+  (release 1.6: 3.357 ns).
+- Mutants 29 and 99, new in this draw, are in the output formatter's wait for the symbol buffer port,
+  which a packet needs only where its reads meet the next block's write bursts. Since a block spans at
+  least 248 chips no run from the pins reaches that wait; the output formatter's unit bench drives it
+  (701 delayed reads). The other survivors are 10, 20, 30, 92, 97, 102 and 103, as in release 1.6.
+- `test_controls` observes the carrier loop's frequency step through NCO_FREQ, and not its phase step,
+  which no register shows. It runs clk at 8.32 ns, within 1% of the period, so that every block lasts
+  exactly 8,000 cycles.
+- The 54-tap margins of the pass and the update against the shortest block at 2% fast `adc_clk` (396 and
+  309 cycles) were read with a monitor outside the repository; `make bench-taps54` checks the outcome,
+  not the margin.
+- The spare cluster grid_1_1 stands across a macro strip's edge, so its gate drives two leaf buffers
+  through a buf_16.
 - The sentence of the interface description that gives the CHIP_SLIP correction from DROP_COUNT is
   derived from the slip rules and has not been simulated.
 - Mutant 20, a clock gate enable held at 1 (the symbol buffer's read gate), survives, since a gate held
-  open changes power and not function, which the locked bench cannot see; the survivors (10, 20, 30, 92,
-  97, 102 and 103) are listed in runs/release_1.6.rst and runs/release_1.5.rst.
+  open changes power and not function, which the bench cannot see.
 
-`signoff run signoff/demod_chip.toml --release` on the release 1.6 build ended SIGNOFF FAIL with only the
-routing row failing and its record check passing 18 of 18 (runs/release_1.6.rst), as on release 1.5, since
-the release bars fail every open item.
+`signoff run --release` was not run on release 1.7; it fails every open item, as it did on releases 1.5
+and 1.6 (runs/release_1.6.rst).
 
 ## Building and testing
 
@@ -148,9 +163,10 @@ power check takes its activity only from a bench run, not from the scan shift si
 | `python3 scripts/power_breakdown.py TSV NETLIST` | power of a per-instance table (the power check's or the estimate's) by class and unit, with clock pins traced to their gates; `--selftest` |
 | `make gds views` | the back end to the GDS (spare pool, clock tree, global and detailed route, the ECO and its electrical round, finishing) with seal ring and fill, and the hand-off views (netlist, netlist with supply pins, SPEF, LEF, Liberty per corner, SDC per mode, scan chain description) in build/flow/results/demod_chip/ |
 | `make signoff` | rebuilds every result to the GDS at the pinned 12 threads with the route and ECO timing gates off, the BIST simulation and chain description included, writes the base digests, runs `signoff run signoff/demod_chip.toml` and the own scripts on the final layout; passes only on SIGNOFF PASS; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make base-digest`, `make base-digest-check` | digests of the final DEF's components and of each GDS layer (scripts/base_digest.py), written to the build or compared with eco/base_digests.txt, the release 1.6 base; tests/checks/base_digest_selftest.sh shows a moved cell and a removed shape failing |
-| `make revision-b-copy`, `make revision-b-bench` | a copy of the RTL, bench and cases in build/revision_b/ with the revision B patches of eco/ applied, and its bench runs on the patched RTL in Verilator |
-| `make spare-sizing`, `make spare-reach` | revision B's change alone mapped by Yosys onto the spare types, counted by type; each spare driver's reach in wire at the slow corner with the flow's wire values |
+| `make base-digest`, `make base-digest-check` | digests of the final DEF's components and of each GDS layer (scripts/base_digest.py), written to the build or, at commit ad2db9d, compared with eco/base_digests.txt, the release 1.6 base; tests/checks/base_digest_selftest.sh shows a moved cell and a removed shape failing |
+| `make revision-b-copy`, `make revision-b-bench` | at commit ad2db9d: a copy of the RTL, bench and cases in build/revision_b/ with the revision B patches of eco/ applied, and its bench runs on the patched RTL in Verilator |
+| `make spare-sizing`, `make spare-reach` | at commit ad2db9d: revision B's change alone mapped by Yosys onto the spare types, counted by type; each spare driver's reach in wire at the slow corner with the flow's wire values |
+| `make bench-taps54` | the slip cases generated at 54 taps and run on a copy of the RTL at 54 taps, at the nominal and a 2% fast `adc_clk`; a step of `make signoff` |
 | `python3 model/generate_cases.py` | regenerates tests/cases/ |
 
 Build products go to `build/`, which a clean checkout does not have.
