@@ -12,8 +12,8 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The final run (runs/release_1.7.rst, commit 1a94eb9, revision A with the repaired RTL and the spare pool)
-is the latest run on a complete layout; tables that still give release 1.5 or 1.6 (runs/release_1.5.rst,
+The final run (runs/release_1.7.rst, commit 1a94eb9, revision A with the spare pool) is the latest run
+on a complete layout; tables that still give release 1.5 or 1.6 (runs/release_1.5.rst,
 runs/release_1.6.rst) say so.
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
