@@ -1014,6 +1014,18 @@ At global route the trees are held to 3.45 ns of insertion and 0.50 ns of skew o
 mode, since from global route to the routed layout of release 1.2 insertion fell by 0.08 to 0.11 ns and
 skew grew by up to 0.073 ns.
 
+The balance leaves a branch that stands less than a buffer before its aim alone, so in func and bist a
+branch of G1 or G3 can stand the lead of its group and most of a buffer before the latest sink of G0 or
+G2.
+The ECO stage therefore times the rising edge of func on the routed extraction at the slow corner, one
+mode and corner in one session as the clock check does, before its repairs (flow/clock_skew.tcl).
+Every branch whose earliest sink stands more than 0.56 ns before the latest sink of the four groups
+gets an sg13g2_buf_4 ahead of it for each 0.12 ns that it is short, beside the pin that it drives, at
+the highest level where its latest sink then stays below the latest sink of its own group.
+No group spreads further, so the edges of shift and capture keep their skew.
+The 0.04 ns under the 0.6 ns limit covers the gap between the routed and the final extraction, which
+read each sink of the release 1.7 layout within 0.016 ns of each other.
+
 The adc clock mux drives the top buffers of the clk_adc tree, which stand beside it, and the capture
 gates of the ADC FIFOs are the tree's only gated branches.
 A mux that drove the tree's top net of 1,300 um itself took clk_adc to 4.06 ns at global route.

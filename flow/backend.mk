@@ -40,9 +40,10 @@ route: global-route
 	  -- bash -c "$(OPENROAD) flow/route.tcl && REPORT_STAGE=route $(OPENROAD) flow/scene_report.tcl"
 
 eco: route
-	@$(STAGE) eco --inputs $(call STAMP,route) flow/eco.tcl flow/eco_common.tcl $(BACKEND_COMMON) $(SCENE_INPUTS) \
-	  --outputs $(FLOW_BUILD)/db/eco.odb $(FLOW_BUILD)/db/eco_slow.spef $(FLOW_BUILD)/db/eco_fast.spef \
-	  -- bash -c "$(OPENROAD) flow/eco.tcl && REPORT_STAGE=eco $(OPENROAD) flow/scene_report.tcl"
+	@$(STAGE) eco --inputs $(call STAMP,route) flow/clock_skew.tcl flow/eco.tcl flow/eco_common.tcl $(BACKEND_COMMON) \
+	  $(SCENE_INPUTS) --outputs $(FLOW_BUILD)/db/eco.odb $(FLOW_BUILD)/db/eco_slow.spef $(FLOW_BUILD)/db/eco_fast.spef \
+	  $(FLOW_BUILD)/reports/eco_clock_skew.txt \
+	  -- bash -c "$(OPENROAD) flow/clock_skew.tcl && $(OPENROAD) flow/eco.tcl && REPORT_STAGE=eco $(OPENROAD) flow/scene_report.tcl"
 
 # development gates on what each ECO round left; the sign-off build sets ECO_GATE=off and takes the layout on
 ECO_GATE ?= on

@@ -147,9 +147,48 @@ proc buffer_far_clock_sinks {bar} {
   return $count
 }
 
+# buffers ahead of the early clock branches that flow/clock_skew.tcl listed, each beside the pin it drives
+# An sg13g2_buf_4 there drives one input over a short wire, so the net above keeps its wire and load.
+proc buffer_early_branches {file_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $file_name]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {![string match "buffers *" [lindex $lines end-1]]} {
+    error "clock skew: $file_name has no closing count"
+  }
+  set added 0
+  foreach line $lines {
+    if {[lindex $line 0] ne "pin"} {
+      continue
+    }
+    lassign $line - inst_name pin_name - count
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "clock skew: no pin $inst_name/$pin_name"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [$inst getLocation] x y
+      set inserted [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $inst_name/$pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_skew_buffer -net_name clock_skew_net]
+      set buffer [$block findInst [get_full_name $inserted]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  if {$added != [lindex [lindex $lines end-1] 1]} {
+    error "clock skew: $added buffers inserted where $file_name lists [lindex [lindex $lines end-1] 1]"
+  }
+  return $added
+}
+
 # edits from here on are routed again by the incremental global route
 global_route -start_incremental
 set ::clock_root_nets [clock_roots]
+set skew_buffers [buffer_early_branches $report_dir/eco_clock_skew.txt]
+puts "eco: $skew_buffers clock buffers ahead of early branches"
 set sink_buffers [buffer_far_clock_sinks 0.18]
 puts "eco: $sink_buffers clock sink buffers"
 
