@@ -12,9 +12,9 @@ delivered with the layout.
 
 The chip is not signed off.
 Every measured figure below names the run that gave it, and the run records are kept under runs/.
-The final run (runs/release_1.7.rst, commit 1a94eb9, revision A with the spare pool) is the latest run
-on a complete layout; tables that still give release 1.5 or 1.6 (runs/release_1.5.rst,
-runs/release_1.6.rst) say so.
+The final run (runs/release_1.8.rst, commit 4c46fc3, revision A with the spare pool) is the latest run
+on a complete layout; tables that still give release 1.5, 1.6 or 1.7 (runs/release_1.5.rst,
+runs/release_1.6.rst, runs/release_1.7.rst) say so.
 Where it gives no figure, the figure of the second sign-off (runs/signoff_second.rst) stands, and the
 text says so.
 
@@ -478,14 +478,14 @@ they hold their power-up state in every mode and drive nothing.
      - Run
    * - Flops on the chains
      - 7,145, 8 chains of 893 to 894 flops, equal in length against 5%
-     - release 1.7 (runs/release_1.7.rst, commit 1a94eb9), chain description
+     - release 1.8 (runs/release_1.8.rst, commit 4c46fc3), chain description
    * - Lockup latches
      - 6, three from a rising to a falling tree and three between trees of one edge into or out of
        clk_adc and clk_spi. The three crossings from a falling to a rising tree take none.
-     - release 1.7, chain description
+     - release 1.8, chain description
    * - Shift clock
      - 25 MHz, 35.76 us for one chain load of 894 cycles, as many as the longest chain has flops
-     - release 1.7, chain description
+     - release 1.8, chain description
    * - Shift through every chain on the placed database
      - passes, every chain shifts 889 cycles for its 889 flops, 1,850 cycles simulated
      - lockup latch run (runs/lockup_latches.rst), scan shift simulation
@@ -499,7 +499,7 @@ they hold their power-up state in every mode and drive nothing.
      - both pass in every chain: as many cycles as the chain has flops, 1,860 shift cycles; every flop at
        its loaded bit before the capture and every chain unloaded as its flops held them after it, some
        SRAM read registers unknown after the capture (up to 64 a chain)
-     - release 1.7, scan-sim step of ``make signoff`` on its final database
+     - release 1.8, scan-sim step of ``make signoff`` on its final database
 
 The test sequence is:
 
@@ -508,7 +508,7 @@ The test sequence is:
    left-out pulses.
 #. Raise ``spi_cs_n`` once to clear the frame guard, then hold it low.
 #. With ``scan_en`` at 1, shift a pattern in at 25 MHz, as many cycles as the longest chain has flops
-   (894 in release 1.7).
+   (894 in release 1.8).
 #. With ``scan_en`` at 0, apply the capture cycles.
 #. With ``scan_en`` at 1, shift the response out on ``sym_data[7:0]`` while the next pattern shifts in.
 #. After test, assert ``rst_n`` for its minimum length with ``test_mode`` low before functional use.
@@ -732,15 +732,17 @@ Each view takes the standard cell, pad and SRAM Liberty of its own corner.
 What is not signed off
 ----------------------
 
-The final run (runs/release_1.7.rst, commit 1a94eb9) ended with SIGNOFF OPEN, and its last line reads::
+The final run (runs/release_1.8.rst, commit 4c46fc3) ended with SIGNOFF OPEN, and its last line reads::
 
    SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, the routing rules,
 antennas, parasitics, clock pin slew, port register skew, power and the functional IR drop pass in that
-run.
-The table gives every item that stayed open in it, as that run measured it, and the project's own clock
-check, which misses one skew figure; each open item is under a row of signoff/pending.
+run, and so does the project's clock check (scripts/check_clocks.tcl): skew at most 0.523 ns against
+0.6 ns, insertion at most 3.399 ns from the pad input against 3.5 ns and clock-path transition at most
+0.216 ns against 0.30 ns, in every mode at both corners.
+The table gives every item that stayed open in it, as that run measured it; each open item is under a
+row of signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -751,9 +753,6 @@ check, which misses one skew figure; each open item is under a row of signoff/pe
    * - routing: top_layer
      - no signal net above TopMetal1
      - 60 nets above TopMetal1: adc_a_i[0] on TopMetal2 at 449.000 105.000 um, adc_a_i[1] on TopMetal2 at 534.000 105.000 um, ... (the 60 bond pads; a 'tool:' row, since no routed wire is above TopMetal1)
-   * - Clock insertion, skew and clock-path transition (scripts/check_clocks.tcl)
-     - 3.5 ns, 0.6 ns and 0.30 ns
-     - fails in release 1.7 (runs/release_1.7.rst) on one figure: 0.659 ns of skew on the rising edge of clk_core in func and bist at the slow corner, where eight sinks on single-sink near buffers arrive 0.06 ns early. Every other mode, edge and corner passes, with at most 3.400 ns from the pad input and a clock-path transition of at most 0.216 ns against 0.30 ns. Release 1.6 passed with 3.357 ns and 0.506 ns
 
 The final run applied the ECO stage, which repairs slew, capacitance, hold and setup on the extracted
 wires in every mode, and the electrical stage, a second round for the slew and capacitance misses that

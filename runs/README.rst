@@ -506,3 +506,23 @@ The records below give the cause, the fix and the figures.
      - clean, LVS clean; no slew, capacitance or fanout miss; power 55.35 mW, core 35.15 mW
      - 954,608 (cell_area_um2 of the command)
      - release_1.7.rst
+   * - clock skew trial, the ECO stage's buffers ahead of early func branches (uncommitted), stages from
+       the ECO on in a copy of release 1.7's build folder, 12 threads
+     - final database, GDS, views, project clock check (pass, func skew 0.523 ns)
+     - +0.105
+     - 0
+     - +0.100 (fast)
+     - 0
+     - not run
+     - 
+     - release_1.8.rst
+   * - release 1.8, make signoff without a stop at 4c46fc3 (revision A, release 1.7's RTL, the ECO stage's
+       buffers ahead of early func branches)
+     - GDS, ECO, electrical stage and its last rounds, base digest, sign-off command, every script step
+     - +0.105
+     - 0
+     - +0.100 (fast)
+     - 0
+     - clean, LVS clean; no slew, capacitance or fanout miss; power 55.38 mW, core 35.18 mW
+     - 954,797 (cell_area_um2 of the command)
+     - release_1.8.rst

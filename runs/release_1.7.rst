@@ -240,6 +240,7 @@ The step was not run on the trial before the release, which is how the miss reac
 The miss stands in signoff/pending under ``check_clocks``; the fix, a delay on those branches on the
 routed database or a tree build that balances single-sink near buffers against the latest sink, is not
 built.
+Release 1.8 fixes it by a step of the ECO stage on the routed database (runs/release_1.8.rst).
 
 Script steps
 ------------

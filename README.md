@@ -9,23 +9,24 @@ The chip is one flat level, `demod_chip`, with nine SRAM macros and a ring of 74
 
 ![units and macros of the final layout](runs/pictures/units_small.png)
 
-Release 1.7 is commit 1a94eb9 (runs/release_1.7.rst), and it is **not signed off**.
+Release 1.8 is commit 4c46fc3 (runs/release_1.8.rst), and it is **not signed off**.
 It is revision A with two repairs of the RTL and the spare pool of release 1.6 in its base layers:
 a negative CHIP_SLIP now skips at most one label in 32 chips, so a block always spans at least 248 chips
 and keeps the time that its transform, read-out, correlation pass and tap update need at every slip and
 at 54 taps, and the carrier loop and the update decision hold the register fields that they use over
 several cycles (specification, Chips, labels and slip, Carrier loop and Tap update).
+Its RTL is release 1.7's (commit 1a94eb9, runs/release_1.7.rst); the ECO stage now also puts buffers ahead
+of the early branches of the rising clock edge of func on the routed database (specification, Clock
+structure and insertion budget), which brought the skew that release 1.7 missed within its limit.
 `make signoff`, run without a stop from a clean checkout and an empty build folder at the 12 threads that
 the Makefile pins, ran every stage and the sign-off command, which ended with SIGNOFF OPEN: 28 checks pass, and routing stays open under its 'tool:' pending row (the 60
 TopMetal2 bond pads).
-Setup (+0.106 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
-and IR drop pass, and so do the BIST and scan simulations on the final netlist, the shift-workload IR
+Setup (+0.105 ns), hold (+0.100 ns), slew, capacitance, fanout, DRC, LVS, antennas, clock pin slew, power
+and IR drop pass, and so does every script step: the project's clock check (skew at most 0.523 ns,
+insertion at most 3.399 ns), the BIST and scan simulations on the final netlist, the shift-workload IR
 drop, TopMetal2 spacing, hold buffers, utilization, the reset check and the slip cases at 54 taps.
-One script step fails: the project's clock check reads 0.659 ns of skew on the rising edge of clk_core in
-func and bist at the slow corner, against 0.6 ns, since eight sinks that hang alone on near-sink buffers
-arrive 0.06 ns before the rest (signoff/pending).
-The goals of release 1.5 still pass: core power 35.15 mW (at most 43.44 mW), power 55.35 mW and
-954,608 um2 of cells (at most 956,029 um2).
+The goals of release 1.5 still pass: core power 35.18 mW (at most 43.44 mW), power 55.38 mW and
+954,797 um2 of cells (at most 956,029 um2).
 The sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 Revision B adds two read-only registers, REVISION and DROP_COUNT (the sample pairs that a full FIFO
@@ -34,7 +35,7 @@ Its RTL and bench changes are kept as patches in eco/, with `make revision-b-cop
 revision-b-bench`, `make spare-sizing`, `make spare-reach` and `make base-digest-check`; they run at commit
 ad2db9d, on the sources of release 1.6, and are in neither CI nor `make signoff`.
 The patched bench passed on the patched RTL there; the bench patch no longer applies to the present bench.
-The ECO stage itself and its sign-off configuration are not built.
+Revision B's metal-only ECO stage and its sign-off configuration are not built.
 
 Release 1.5 (commit 43a3ea8, runs/release_1.5.rst) recovered functional power at the same function, clock
 and outline (runs/power_recovery.rst): in the data phase of the workload run (383,113 to 1,169,490 ns)
@@ -45,8 +46,8 @@ trial 0, the main branch before that work, reads 71.31 mW, 51.12 mW of it in the
 
 ## Targets and results
 
-Each figure names its run and revision; "release run" is runs/release_1.7.rst (`make signoff` without
-a stop from an empty build folder at commit 1a94eb9, 12 threads), which is revision A with the repaired
+Each figure names its run and revision; "release run" is runs/release_1.8.rst (`make signoff` without
+a stop from an empty build folder at commit 4c46fc3, 12 threads), which is revision A with the repaired
 RTL and the spare pool.
 No figure of revision B on a layout exists, since its metal-only ECO is not built.
 
@@ -57,28 +58,28 @@ No figure of revision B on a layout exists, since its metal-only ECO is not buil
 | Slip cases at 54 taps, `adc_clk` nominal and 2% fast | every block transformed, correlated and sent | 6 of 6 runs pass | A, release run (bench-taps54 step) |
 | Bench runs on the patched RTL | all pass | `test=revision`, `test=overflow`, `test=fifo` and `test=spi` pass; DROP_COUNT exact on a short overflow, 255 on a long one, 0 after the datapath reset | B, `make revision-b-bench` at commit ad2db9d (RTL only) |
 | Coverage, lines and branches | 90% | 95.3%, 93.3% | A, release run |
-| Mutants caught, all and control draws | 85% and 70% | 86.7% and 75% | A, release run, runs/release_1.7.rst |
+| Mutants caught, all and control draws | 85% and 70% | 86.7% and 75% | A, release run |
 | Die area | at most 5,144,000 um2 (locked goal) | 5,143,824 um2 | A, release run |
-| Setup, every mode, extracted | no negative slack | +0.106 ns (func and bist, slow), above the 0.1 ns margin of the ECO | A, release run |
+| Setup, every mode, extracted | no negative slack | +0.105 ns (func and bist, slow), above the 0.1 ns margin of the ECO | A, release run |
 | Hold, every mode and corner, extracted | no negative slack | +0.100 ns (func, fast), at the 0.1 ns margin of the electrical stage | A, release run |
-| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.400 ns (falling groups, shift and capture); 2.962 ns in func; clk_adc 1.922 ns | A, release run (check_clocks step) |
-| Clock skew on one edge, slow corner | 0.6 ns | **0.659 ns (func and bist), missed**; 0.482 ns (rising, shift), 0.337 ns (falling, shift), 0.151 ns (clk_adc), with the 30 spare flops timed as enabled | A, release run (check_clocks step) |
-| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.486 ns, skew at most 0.331 ns | A, release run (check_clocks step) |
+| Clock insertion from the pad input, slow corner | 3.5 ns | at most 3.399 ns (falling groups, shift and capture); 2.962 ns in func; clk_adc 1.922 ns | A, release run (check_clocks step) |
+| Clock skew on one edge, slow corner | 0.6 ns | 0.523 ns (func and bist); 0.481 ns (rising, shift), 0.201 ns (falling, shift), 0.151 ns (clk_adc), with the 30 spare flops timed as enabled (release 1.7: 0.659 ns in func and bist, missed) | A, release run (check_clocks step) |
+| Clock insertion and skew, fast corner | 3.5 ns, 0.6 ns | at most 1.486 ns, skew at most 0.270 ns | A, release run (check_clocks step) |
 | Clock pin slew, typical corner | 150 ps | at most 87.7 ps | A, release run |
 | Clock-path transition, every mode, slow and fast corners | 0.30 ns | 0.216 ns at the slow corner (clk pad output), 0.140 ns at the fast corner, no pin over | A, release run (check_clocks step) |
 | Slew, capacitance, fanout | no miss | none | A, release run |
 | Antenna | no violation | none | A, release run |
 | DRC | clean | clean (0 violations) | A, release run |
 | LVS | clean | 25 of 25 items | A, release run |
-| Hold buffers | under 8% of cell area | 1,138 cells, 1.95% | A, release run (check_hold_buffers step) |
+| Hold buffers | under 8% of cell area | 1,146 cells, 1.96% | A, release run (check_hold_buffers step) |
 | Scan chains | 8, within 5%, lockup latches at group crossings | 8 chains of 893 to 894 flops (7,145), 6 lockup latches (3 rising to falling, 3 same edge into or out of clk_adc and clk_spi); shift through every chain at its length in cycles, and load, capture and unload, pass on the final netlist; the 30 spare flops are on no chain | A, release run (scan-sim step), runs/lockup_latches.rst, runs/scan_capture.rst |
 | BIST on the final netlist | every macro passes | 9 of 9 | A, release run (bist-sim) |
 | BIST and every bench run on the final netlist | pass | 24 of 24 (gatesim) | A, release run |
-| Static IR drop, functional workload | 1.6% | 0.239% (2.87 mV, VDD; VSS 0.212%), in the data window | A, release run (signoff ir) |
+| Static IR drop, functional workload | 1.6% | 0.239% (2.86 mV, VDD; VSS 0.212%), in the data window | A, release run (signoff ir) |
 | Static IR drop, shift workload | 1.6% | VDD 0.124% (1.49 mV), VSS 0.121% (1.46 mV) at 42.2 mW | A, release run (check_ir_shift step) |
-| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.35 mW, 12.45 mW of it in the clock network (release 1.6: 55.85 mW) | A, release run (signoff power) |
-| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 35.15 mW (release 1.6: 35.65 mW) | A, release run (signoff goals) |
-| Cell area | at most 956,029 um2 (goal) | 954,608 um2 (release 1.6: 953,699 um2) | A, release run (signoff goals) |
+| Functional power in the data window, typical corner | at most 71.31 mW (goal, trial 0) | 55.38 mW, 12.47 mW of it in the clock network (release 1.7: 55.35 mW) | A, release run (signoff power) |
+| Core power in the data window | at most 43.44 mW (goal, 85% of trial 0) | 35.18 mW (release 1.7: 35.15 mW) | A, release run (signoff goals) |
+| Cell area | at most 956,029 um2 (goal) | 954,797 um2 (release 1.7: 954,608 um2) | A, release run (signoff goals) |
 | Spare pool | about 5,000 um2, sized from revision B | 10 clusters, 340 cells, 4,717 um2 before the tree's gate buffers | A, release run (spares report) |
 
 ## What is closed and what is open
@@ -91,23 +92,16 @@ SPEF, LEF, Liberty at the slow, typical and fast corners, SDC per mode, chain de
 integration notes (doc/integration.rst).
 Setup and hold in every mode and corner, slew, capacitance and fanout, DRC, LVS, antennas, the routing
 rules, clock pin slew, power and IR drop pass the sign-off in the release run, and the project's clock
-check passes insertion and clock-path transition in every mode at both corners and skew everywhere but
-on the rising edge of clk_core in func and bist at the slow corner.
-The repairs of release 1.7 (the slip spacing and the held controls) with their tests, the spare pool of
-release 1.6 (flow/spares.tcl, specification, Spare cells), revision B's patches and their sizing, and the
-digests of the release 1.6 base are closed.
+check passes insertion, skew and clock-path transition in every mode at both corners.
+The repairs of release 1.7 (the slip spacing and the held controls) with their tests, the clock skew
+step of the ECO stage in release 1.8, the spare pool of release 1.6 (flow/spares.tcl, specification,
+Spare cells), revision B's patches and their sizing, and the digests of the release 1.6 base are closed.
 
 Open, each in signoff/pending with its reason:
 
-- Clock skew: 0.659 ns against 0.6 ns on the rising edge of clk_core in func and bist at the slow corner
-  (release 1.6: 0.506 ns). Eight sinks that each hang alone on a near-sink buffer of the tree
-  (u_core/u_crt/datapath_run and seven register file strobes) arrive at 2.303 to 2.312 ns, and G2's
-  latest sink, in the update engines, at 2.962 ns; every other sink lies within 0.603 ns of it. Shift,
-  capture and the fast corner pass. The fix, a delay on those eight branches or a tree that balances them,
-  has not been built.
 - Two rows are the command's own limits, marked 'tool:': the routing check counts the 60 TopMetal2 bond
   pads as signal nets above TopMetal1, and the power check cannot take the scan shift workload, for which
-  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.7 run with the same
+  scripts/check_ir_shift.tcl stands in. Both were tried again in the release 1.8 run with the same
   result: the routing check still counts the bond pads, and the configuration still has one power
   workload.
 
@@ -115,17 +109,21 @@ Open, not yet built:
 
 - Revision B as a metal-only ECO on release 1.6. The patches (eco/), the sizing of the pool from them,
   the digests of the release 1.6 base (eco/base_digests.txt) and the plan (specification, Revision B and
-  the metal-only ECO; design review EC-1 to EC-11) are in place at commit ad2db9d. The ECO stage, its
-  sign-off configuration with the frozen table, the comparison of its GDS with release 1.6 and its release
-  run are not. A revision B on release 1.7 would need the binding and the digests made again on its base.
+  the metal-only ECO; design review EC-1 to EC-11) are in place at commit ad2db9d. Its metal-only ECO
+  stage, its sign-off configuration with the frozen table, the comparison of its GDS with release 1.6 and its release
+  run are not. A revision B on release 1.8 would need the binding and the digests made again on its base.
 
 Known weaknesses:
 
-- Setup is +0.106 ns (release 1.6: +0.294 ns), on an equalizer lane multiplier path whose xnor2_1, the
+- Setup is +0.105 ns (release 1.6: +0.294 ns), on an equalizer lane multiplier path whose xnor2_1, the
   kit's only size, drives 55 fF; hold is +0.100 ns, exactly the electrical stage's margin.
-- Insertion on the falling groups of shift and capture is 3.400 ns, 0.1 ns under the 3.5 ns limit
+- Insertion on the falling groups of shift and capture is 3.399 ns, 0.1 ns under the 3.5 ns limit
   (release 1.6: 3.357 ns).
-- Mutants 29 and 99, new in this draw, are in the output formatter's wait for the symbol buffer port,
+- The clock skew step of the ECO stage times the routed extraction, not the final one, and leaves 0.04 ns
+  for the difference (release 1.7's route: -0.009 to +0.016 ns at every sink). It only lifts early
+  branches, in steps of one buffer of about 0.12 ns, so it cannot bring a late sink down, and a larger gap
+  between the routed and the final extraction would show only in the clock check of `make signoff`.
+- Mutants 29 and 99, new in release 1.7's draw and surviving in release 1.8's, are in the output formatter's wait for the symbol buffer port,
   which a packet needs only where its reads meet the next block's write bursts. Since a block spans at
   least 248 chips no run from the pins reaches that wait; the output formatter's unit bench drives it
   (701 delayed reads). The other survivors are 10, 20, 30, 92, 97, 102 and 103, as in release 1.6.
@@ -142,7 +140,7 @@ Known weaknesses:
 - Mutant 20, a clock gate enable held at 1 (the symbol buffer's read gate), survives, since a gate held
   open changes power and not function, which the bench cannot see.
 
-`signoff run --release` was not run on release 1.7; it fails every open item, as it did on releases 1.5
+`signoff run --release` was not run on release 1.8; it fails every open item, as it did on releases 1.5
 and 1.6 (runs/release_1.6.rst).
 
 ## Building and testing
